@@ -1,0 +1,569 @@
+Bhiwandi-ELC specification
+==========================
+
+Bhiwandi-ELC is a zero-suppressed e-link concentrator for the readout hub.
+It takes ``LANES`` 8b/10b e-links (planned 16) from the hub's PHY, stores each
+lane's hits in SRAM rings sorted by bunch crossing, and sends one 64-bit event
+per non-empty crossing to the uplink serializer. The block is one flat
+sign-off level, ``elc_top``, in sky130hd with a core clock of 80.16 MHz
+(12.475 ns). What is seen at the ports and registers is in the interface
+specification (Bhiwandi-ELC interface, all sections).
+
+``LANES`` is the only top-level parameter. It is a multiple of four from 12
+to 20. Four lanes and one pair of SRAMs form a quad, so there are
+``LANES/4`` quads and ``LANES/2`` SRAMs.
+
+Data path
+---------
+
+Each lane runs in two clock domains. The receiver runs on the lane's own
+``rxclk``. Everything after the elastic buffer runs on ``clk_core``.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit (module)
+     - domain
+     - function
+   * - lane receiver (``elc_lane_rx``)
+     - rxclk
+     - input register, comma search at 10 offsets, alignment state machine,
+       barrel shift, buffer write side
+   * - elastic buffer (``elc_elastic_buffer``)
+     - both
+     - 8 x 10-bit store, Gray pointers and their synchronizers, read register
+   * - 8b/10b decoder (``elc_decoder_8b10b``)
+     - clk_core
+     - code and running-disparity check, K flag
+   * - hit assembly (``elc_hit_assembly``)
+     - clk_core
+     - four data characters into one 32-bit hit, offset and threshold
+   * - packet writer (``elc_packet_writer``)
+     - clk_core
+     - window check, packets in the ring, descriptor queue, flag and packet
+       maps, close information
+   * - quad write arbiter (``elc_quad_arbiter``)
+     - clk_core
+     - fixed write slots of four lanes on the two SRAM write ports
+   * - merger (``elc_merger``)
+     - clk_core
+     - event slots, lane select, ring read addressing, read data
+   * - framer (``elc_framer``)
+     - clk_core
+     - event header, 64-bit packing, CRC-16, truncation flags, output register
+   * - register bank (``elc_register_bank``)
+     - clk_core
+     - four-phase register port, lane settings and counters
+   * - crossing counter (``elc_crossing_counter``)
+     - clk_core
+     - 12-bit counter, step every second cycle, alignment correction
+   * - wrappers
+     - mixed
+     - ``elc_sram_512x32``, ``elc_clock_gate``, ``elc_clock_mux``,
+       ``elc_reset_sync``, ``elc_sync``
+
+Words and characters
+~~~~~~~~~~~~~~~~~~~~
+
+A 10-bit character is written ``abcdei fghj`` with ``a`` in bit 9 and ``j``
+in bit 0. Bit 9 is sent first on the link. The comma is K28.5
+(``0011111010`` at negative running disparity, ``1100000101`` at positive).
+Idle is a stream of K28.5.
+
+A hit is four data characters, first byte in bits 31:24.
+
+.. list-table:: Hit word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:20
+     - crossing number. The front end's value on the link, and the
+       corrected value (front end's value plus the lane offset, modulo 4096)
+       once the hit has passed the offset stage.
+   * - 19:12
+     - channel
+   * - 11:0
+     - amplitude
+
+Lane receiver
+~~~~~~~~~~~~~
+
+The input register loads ``rxdata`` of the lane at every rising edge of
+``rxclk``. A second register holds the previous input word. The 20-bit
+window ``W = {previous, current}`` is searched at the ten offsets
+``k = 0..9``, where the candidate character at offset ``k`` is
+``W[9+k:k]``. The last bit of every candidate therefore lies in the current
+input word, so a character is complete in the cycle in which the input
+register holds its last bit.
+
+The alignment state machine has three states.
+
+.. list-table:: Alignment
+   :header-rows: 1
+
+   * - state
+     - comma at the candidate offset
+     - comma at another offset
+   * - SEARCH
+     - (no candidate yet)
+     - candidate := lowest offset with a comma, go to CHECK
+   * - CHECK
+     - go to LOCKED, offset := candidate
+     - candidate := that offset, stay in CHECK
+   * - LOCKED
+     - stay
+     - candidate := that offset, go to CHECK (alignment is lost)
+
+A comma is a candidate equal to either form of K28.5. When commas are found
+at several offsets in one cycle, the lowest offset counts. In LOCKED, the
+character at the locked offset is written into the elastic buffer at the
+next rising edge of ``rxclk``, every cycle. Nothing is written in SEARCH or
+CHECK. The state ``aligned`` (LOCKED) is sent to ``clk_core`` through a
+two-flop synchronizer, and every fall of the synchronized level counts one
+alignment loss.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The buffer has 8 entries of 10 bits. The write pointer and the read pointer
+are 4-bit binary counts (3 index bits and a wrap bit) kept with a 4-bit Gray
+copy in a register of their own. The write side updates entry and Gray write
+pointer at the same ``rxclk`` edge. The Gray write pointer is synchronized
+into ``clk_core`` by two flip-flops, and the Gray read pointer into
+``rxclk`` by two flip-flops. The buffer is full when the write pointer is
+8 ahead of the synchronized read pointer. A character that finds the buffer
+full is dropped. Because ``clk_core`` is 1.25 times faster than ``rxclk``
+and the read side reads in every cycle in which the buffer is not empty,
+this happens only when the core side is held in reset while the receiver
+runs.
+
+The read side compares the synchronized write pointer with its read pointer.
+When they differ, the read register loads the entry at the read pointer and
+the read pointer advances, at the same edge. At most one character is read
+per ``clk_core`` cycle.
+
+8b/10b decoder and hit assembly
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder follows the standard 8b/10b code (IEEE 802.3 clause 36). Its
+running disparity starts negative when the lane leaves reset. A character
+that is not in the code table is a code error. A character whose disparity
+is not allowed at the current running disparity is a disparity error, and
+the running disparity then takes the value that the character leaves. Each
+error is counted once per character, in the lane's counters.
+
+The assembly keeps a byte count from 0 to 3. A K character, a code error or
+a disparity error sets the count to 0 and discards the partial hit. A valid
+data character is shifted in, and the fourth one completes a hit. The
+decoder and the assembly form one pipeline stage.
+
+The next stage adds the lane offset (0 to 8) to the crossing number and
+compares the amplitude with the lane threshold. A hit whose amplitude is
+below the threshold is discarded here and counted nowhere.
+
+Packet writer
+~~~~~~~~~~~~~
+
+The writer judges each hit against the crossing counter value ``x`` of the
+cycle in which the hit is in the writer stage. With the corrected crossing
+``c``, let ``ahead = (c - x) mod 4096``, taken as a signed number from
+-2048 to 2047. The writer applies these rules in order.
+
+#. If the open packet has ``ahead(o) <= -58`` for its crossing ``o``, the
+   packet closes (timeout). The timeout is evaluated in every cycle, with
+   or without a hit, against the same ``x`` as the hit.
+#. A hit with ``ahead > 8`` is dropped as early.
+#. A hit with ``ahead < -57`` is dropped as late.
+#. A hit older than the open packet (``ahead(c) < ahead(o)``) is dropped.
+#. A hit of the open packet's crossing joins it, unless the packet holds 31
+   hits, in which case it is dropped.
+#. Any other hit closes the open packet, if there is one, and opens a new
+   packet for ``c``, unless 32 closed packets would then wait in the
+   descriptor queue, in which case it is dropped.
+
+While the lane is disabled, the writer closes its open packet and
+discards every hit that reaches it, without counting or flagging it.
+
+Every drop in rules 2 to 6 counts in the lane's drop counter. A drop sets
+the lane's truncation flag for crossing ``c`` when ``c`` lies from
+``x - 63`` to ``x + 8``, which covers every crossing that has not closed
+yet. Early hits beyond ``x + 8`` and late hits of closed crossings are only
+counted.
+
+A packet opens with its header slot at the ring's write pointer and its
+first hit in the next word. It closes on a timeout, on a hit of a later
+crossing, or when the lane is disabled. At close the writer pushes the hit
+count into the descriptor queue, marks the crossing in the packet map, and
+queues the header write.
+
+The ring is 256 words and needs no full check. The writer keeps a release
+pointer, the start of the oldest packet that the merger has not taken. Every
+packet between the release pointer and the write pointer received its hits
+within the last 72 crossings (144 cycles), and the buffer delivers at most
+one character per cycle, so the ring holds at most 36 hits and 36 headers
+that are not released, 72 words of 256. A write therefore never lands on a
+packet that the merger is still reading, which the merger takes at most 64
+crossings before its release pointer. The limits of rules 5 and 6 cannot be
+reached at the specified ``rxclk`` rate, at which a lane gives at most 26
+hits for one crossing and 29 waiting packets. They keep the hit count and
+the queue from overflowing when a lane clock runs faster.
+
+.. list-table:: Lane header (ring header word)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:27
+     - lane number
+   * - 26:24
+     - zero
+   * - 23:12
+     - crossing number
+   * - 11:5
+     - zero
+   * - 4:0
+     - hit count (1 to 31)
+
+Descriptor queue and maps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each writer keeps a queue of 32 hit counts, one for each closed packet that
+the merger has not taken, in crossing order. It also keeps two maps of 73
+bits that move with the crossing counter. In a cycle with counter ``x``, bit
+``j`` of each map stands for crossing ``x - 64 + j``, so bit 0 is the
+crossing that closes in the first cycle of ``x``. The packet map marks the
+crossings of closed packets in the queue, and the flag map marks crossings
+in which the lane dropped a hit. When the counter steps, both maps move
+down by one bit.
+
+Thirty-two entries are enough for the link rate. A lane delivers at most one
+hit per 2.5 crossings, and every packet in the queue received its hits within
+the last 72 crossings (8 ahead of its crossing to 64 behind), so at most 29
+packets wait at once.
+
+Crossing counter and close
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing counter ``x`` is 12 bits. Cycle 0 of the core is the cycle
+that begins at the second rising edge of ``clk_core`` after ``rst_n`` rises,
+when the reset synchronizer releases the domain. The counter is 0 in cycles
+0 and 1 and steps by one every second cycle, so one
+crossing lasts exactly two core cycles. A signal marks the first cycle of
+each counter value. The counter register feeds the writers and the merger
+directly, so every unit sees the same ``x`` in the same cycle.
+
+Crossing ``N`` closes in the first cycle in which ``x = N + 64`` (cycle 0
+below). In that cycle every writer reads bit 0 of its maps and, when the
+packet bit is set, pops the head of its queue. At the end of cycle 0 each
+writer registers its close information (packet present, flag, hit count),
+and it advances its release pointer by one plus the hit count. A crossing
+whose lanes show neither a packet nor a flag is empty and gets no event.
+
+Writers and merger start from ring word 0 at ``rst_n``, and both advance
+their pointer of a lane by the same amounts at the same closes, so the
+merger's read pointer of each lane always equals the writer's release
+pointer.
+
+Alignment correction
+~~~~~~~~~~~~~~~~~~~~
+
+Register ``XING_ADJ`` holds a 12-bit correction. While it is not zero, the
+counter adds it at the first step at which the block is quiet: every lane is
+disabled, and no writer has an open packet, a pending write, a queued
+descriptor or a bit set in either map. At that step ``x`` becomes
+``x + 1 + correction`` and the register returns to zero. The lane skew
+register shows how far a lane's hits lie from the counter, so software can
+measure the front ends' crossing phase, disable the lanes, write the
+correction and enable the lanes again.
+
+Memories and write slots
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind
+``elc_sram_512x32``. Quad ``q`` holds SRAM ``2q`` (even ring words) and
+SRAM ``2q + 1`` (odd ring words). Word ``w`` of lane ``l``'s ring is at
+address ``128 * (l mod 4) + floor(w / 2)`` in SRAM ``2q + (w mod 2)``.
+Port 0 only writes. Port 1 only reads, for the merger. In shift mode both
+ports are deselected.
+
+The quad write arbiter gives lane ``l mod 4 = s`` both write ports in every
+cycle ``k`` with ``k mod 4 = s``, counting core cycles from cycle 0 as
+defined under the crossing counter. In its slot a lane writes its pending hit word into the
+SRAM of the word's parity and its oldest queued header into the other SRAM
+when the header has the other parity. A header of the same parity waits for
+the next slot. Hits are at least four cycles apart, because the buffer
+delivers at most one character per cycle, so a lane has at most one pending
+hit. It can have two queued headers.
+
+Hit write latency
+~~~~~~~~~~~~~~~~~
+
+A hit word must be written within 12 core cycles of the rising edge of
+``rxclk`` at which the input register holds the last bit of its last
+character. One ``rxclk`` cycle is 1.25 core cycles. ``C1`` is the first
+rising edge of ``clk_core`` after the Gray write pointer changes.
+
+.. list-table:: Hit write latency
+   :header-rows: 1
+
+   * - register
+     - edge
+     - core cycles, worst case
+   * - character written into the buffer, Gray pointer updated
+     - next ``rxclk`` edge
+     - 1.25
+   * - first synchronizer stage, after at most 6 ns on the Gray bus
+     - ``C1``
+     - 1.48
+   * - second synchronizer stage
+     - ``C1 + 1``
+     - 1
+   * - buffer read register
+     - ``C1 + 2``
+     - 1
+   * - decode and byte assembly register
+     - ``C1 + 3``
+     - 1
+   * - offset and threshold register
+     - ``C1 + 4``
+     - 1
+   * - writer stage (window, packet), pending word register
+     - ``C1 + 5``
+     - 1
+   * - wait for the lane's slot
+     - 
+     - 3
+   * - SRAM write edge
+     - ``C1 + 6`` to ``C1 + 9``
+     - 1
+   * - total
+     - 
+     - 11.73
+
+The counter value ``x`` that judges a hit is the one in the cycle that ends
+at ``C1 + 5``.
+
+Merger
+~~~~~~
+
+The merger holds one set of event slots: for each lane a packet bit, a flag
+bit, the start pointer and the hit count, plus the event's crossing. It
+registers every writer's close information at the end of cycle 1. When the
+crossing is not empty, the slots take the new event at that edge, the
+previous event stops reading, and the read pointer of each lane that has a
+packet advances by one plus its hit count. An empty crossing leaves the
+slots and the event in progress alone.
+
+Lane select runs in cycle 2 and picks the lowest lane with a packet. From
+cycle 3 the merger reads two consecutive ring words of one lane per cycle,
+starting at the lane's start pointer, which points at the lane header. A
+packet is ``1 + count`` words long. When a read reaches the last word of a
+lane's packet, the next read, in the next cycle, is the first of the next
+lane with a packet, so a lane change costs no cycle. The next lane and its
+start pointer are chosen in the cycle of the read before, from the lane
+that is being read. When no lane is left, reading stops.
+
+For ring word ``p`` of lane ``l`` in quad ``q``, the odd SRAM ``2q + 1``
+reads address ``128 * (l mod 4) + floor(p / 2)`` and the even SRAM ``2q``
+reads address ``128 * (l mod 4) + floor(((p + 1) mod 256) / 2)``, so word
+``p`` and word ``p + 1`` arrive together whatever the parity of ``p``.
+Only the quad that is read has its read port selected.
+
+The SRAM latches the address at the end of the read cycle and gives data
+after the falling edge of the next cycle, so the path from ``dout1`` to the
+read data register has half a cycle. The read data register holds both
+words in ring order, the number of valid words (1 or 2), the lane, and
+whether the words end the lane's packet and the event.
+
+Framer
+~~~~~~
+
+The framer packs the 32-bit words of an event (each lane's header and hits,
+lanes in ascending order) into 64-bit words without gaps. The first word of
+a pair goes in bits 63:32. An event that ends on an odd word sends its last
+word with zero in bits 31:0 (a padded word). The framer holds at most one
+word between cycles. A 64-bit word is sent in every cycle in which two
+words are at hand, so the uplink idles only while the reads of an event
+fall behind.
+
+The event header of crossing ``N`` is loaded into the output register at the
+end of cycle 4 and is on ``up_data`` in cycle 5, with ``up_sof`` high. The
+first data word follows in cycle 6. The header always takes its cycle: a
+word of the previous event that would have gone out in cycle 5 or later,
+the word held over, and a padded word that is due then are dropped.
+
+.. list-table:: Event header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:52
+     - crossing number of this event
+   * - 51:40
+     - crossing number of the previous non-empty event (0 after reset)
+   * - 39:20
+     - truncation flags of the previous event, lane ``l`` in bit ``20 + l``
+       (0 after reset, and 0 for lanes at or above ``LANES``)
+   * - 19:16
+     - zero
+   * - 15:0
+     - CRC-16 of the previous event's data words (``0xFFFF`` after reset and
+       for an event with no data words)
+
+The CRC-16 uses the CCITT polynomial ``0x1021`` with initial value
+``0xFFFF``, no reflection and no final XOR. It runs over every 64-bit data
+word that the event sent, bit 63 first, padded words included. It restarts
+with each event header.
+
+A lane's truncation flag for an event is set when the lane dropped a hit of
+that crossing (its flag bit at close), or when the lane had a packet in the
+event and not all of its ``1 + count`` words went out before the next event
+header.
+
+Close and event timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Close path, from the timeout of a packet of crossing N
+   :header-rows: 1
+
+   * - step
+     - cycle after the first cycle with ``x = N + 58``
+   * - packet closes, header queued
+     - 1
+   * - last hit accepted before the timeout written
+     - 5 at most
+   * - header written, at most three slots later
+     - 12 at most
+   * - crossing N closes (``x = N + 64``)
+     - 12
+   * - close information in the merger
+     - 14
+   * - first read of the ring, lane header included
+     - 15
+
+.. list-table:: Event header timing (the cycle in which a register shows the step)
+   :header-rows: 1
+
+   * - step
+     - cycle after close
+   * - ``x`` reaches ``N + 64``, writers read their maps
+     - 0
+   * - close information registered in each writer
+     - 1
+   * - event slots loaded, previous event's last read was in cycle 1
+     - 2
+   * - lane select registered, first read address
+     - 3
+   * - previous event's last word on ``up_data``
+     - 4
+   * - event header on ``up_data``, flags and CRC of the previous event final
+     - 5
+   * - read data of cycle 3 registered, first data word on ``up_data``
+     - 6
+
+The header leaves at a fixed 5 cycles after its crossing closes, within the
+7 that the requirements allow. At the peak input the next non-empty crossing
+closes two cycles later, so each event then carries exactly one data word,
+the lane header and first hit of its lowest lane, and the uplink is busy in
+every cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - port
+     - period
+     - source
+   * - ``clk_core``
+     - ``clk_core``
+     - 12.475 ns
+     - hub PLL
+   * - ``rxclk_0`` to ``rxclk_15``
+     - ``rxclk[0]`` to ``rxclk[15]``
+     - 15.593 ns
+     - PHY, one per lane, asynchronous to every other clock
+   * - ``scan_clk``
+     - ``scan_clk``
+     - 40 ns
+     - tester, shift mode only
+
+Each functional clock enters through ``elc_clock_mux``, which selects
+``scan_clk`` when ``scan_mode`` is 1. Each lane's receive path has an
+``elc_clock_gate`` on its lane enable in each of its two domains, built on
+``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - timed clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core``, ``rxclk_*``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+
+``rst_n`` asserts asynchronously and is released through ``elc_reset_sync``
+in each of the 17 domains, two flip-flops each. A cleared lane enable
+asserts the lane's receive path reset asynchronously in both of its domains
+through ``elc_reset_sync``, so it acts with the lane's ``rxclk`` stopped.
+The receive path is the receiver and the buffer write side in ``rxclk``,
+and the buffer read side, the decoder and the assembly in ``clk_core``.
+Register bank, writer and merger state stay on ``rst_n`` alone.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - scheme
+   * - Gray write pointer, 4 bits (each lane)
+     - rxclk to clk_core
+     - two-flop synchronizer, 6 ns maximum delay, 1.5 ns bit spread
+   * - Gray read pointer, 4 bits (each lane)
+     - clk_core to rxclk
+     - two-flop synchronizer, 10 ns maximum delay, 1.5 ns bit spread
+   * - buffer entries, 8 x 10 bits (each lane)
+     - rxclk to clk_core
+     - qualified by the synchronized write pointer
+   * - lane enable (each lane)
+     - clk_core to rxclk
+     - reset synchronizer, asynchronous assertion
+   * - alignment state (each lane)
+     - rxclk to clk_core
+     - two-flop synchronizer on a level
+   * - ``rst_n``
+     - to every domain
+     - reset synchronizer
+   * - ``reg_req``
+     - into clk_core
+     - two-flop synchronizer
+   * - ``reg_addr``, ``reg_wdata``, ``reg_write``
+     - into clk_core
+     - held while the request is high, 12.5 ns maximum delay
+   * - ``reg_ack``, ``reg_rdata``
+     - out of clk_core
+     - from registers, 12.5 ns maximum delay
+
+Floorplan and clocking
+----------------------
+
+Data flows west to east. The lane receivers sit against the west edge beside
+their pins, lane 0 at the north. The lane cores and writers fill the band
+east of them. The macro field follows, one row of two SRAMs per quad in R0,
+quad 0 at the north, the even SRAM in the west column. The merger and framer
+sit east of the macro field beside the east pins, and the register bank at
+the north edge above the lane band.
+
+The outline, channels and pin order are derived in the floorplan scripts
+from the synthesized area, and their figures are recorded with the run that
+made them.

@@ -1,0 +1,161 @@
+Bhiwandi-ELC verification
+=========================
+
+The reference model (``model/elc_model.py``) predicts, from the lane inputs,
+every word on the uplink with its cycle, and every hit word's SRAM write with
+its cycle. The testbench (``tb/elc_tb.sv``) drives the same inputs into
+``elc_top`` and compares. Both read the case files in ``tests/cases/``,
+which ``tests/gen_cases.py`` writes with the model. The files are generated
+and committed, and the generator rewrites them exactly.
+
+Clocks in simulation
+--------------------
+
+Simulation runs with a 1 ps resolution. The core clock period is 12476 ps
+and every ``rxclk`` period is 15594 ps, both within 0.01 % of the
+specification's. Every first edge is at an odd picosecond, so that no rising
+edge of ``rxclk`` ever meets one of ``clk_core`` (both periods are even).
+Each case gives its own first edges and periods in its configuration file,
+and a case may run a lane clock faster than specified to reach the limits of
+the packet writer.
+
+Lane stimulus
+-------------
+
+Each lane carries a continuous bit stream of characters, K28.5 when idle,
+encoded with a correct running disparity that starts negative. Character
+``n`` of a lane is the one whose last bit the DUT's input register holds at
+rising edge ``n`` of that lane's ``rxclk`` (edges counted from 0 at the
+first edge). With a bit offset ``k`` the raw word at edge ``n`` is
+``{C[n][9-k:0], C[n+1][9:10-k]}``, so the character still completes at edge
+``n``. The testbench changes ``rxdata`` 2000 ps after each rising edge.
+
+Case files
+----------
+
+Every file is read with ``$readmemh``. Unused fields are zero.
+
+``config.hex`` holds one 64-bit value per line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - value
+   * - 0
+     - core clock period (ps)
+   * - 1
+     - first rising edge of ``clk_core`` (ps)
+   * - 2
+     - time at which ``rst_n`` first rises (ps). It is low from time 0.
+   * - 3
+     - time at which the run ends (ps)
+   * - 4 + 2l
+     - ``rxclk[l]`` period (ps), l = 0 to 19
+   * - 5 + 2l
+     - first rising edge of ``rxclk[l]`` (ps)
+   * - 44 + l
+     - initial bit offset of lane l (0 to 9)
+
+``stim.hex`` holds one 128-bit command per line, in time order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:120
+     - kind
+   * - 119:112
+     - lane
+   * - 111:64
+     - time: an ``rxclk`` edge number for lane commands, else ps
+   * - 63:0
+     - payload
+
+.. list-table:: Command kinds
+   :header-rows: 1
+
+   * - kind
+     - command
+     - payload
+   * - 1
+     - hit: four data characters at edges ``n`` to ``n + 3``
+     - hit word in bits 31:0
+   * - 2
+     - one character at edge ``n`` in place of a comma
+     - bits 9:0 the raw character as sent, bit 16 set when the encoder's
+       running disparity must follow it, bits 31:24 the byte and bit 32
+       the K flag when it is a valid character to be encoded
+   * - 3
+     - bit offset change from edge ``n``
+     - new offset in bits 3:0
+   * - 4
+     - lane clock stops at time (ps), the line is held low
+     - 
+   * - 5
+     - lane clock starts again at time (ps), period unchanged
+     - 
+   * - 16
+     - register write, handshake starts at time (ps) or when the previous
+       register command has finished, whichever is later
+     - address in bits 23:16, data in bits 15:0
+   * - 17
+     - register read and compare
+     - address in bits 23:16, expected data in bits 15:0, compare mask in
+       bits 47:32
+   * - 18
+     - ``rst_n`` low at time (ps) for a length
+     - length in ps
+   * - 19
+     - register read, value only printed
+     - address in bits 23:16
+
+``expect.hex`` holds one 160-bit line per uplink word in the order sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 159:128
+     - core cycle in which the word is on ``up_data``
+   * - 127:96
+     - for a header, the core cycle in which its crossing closed
+   * - 95:64
+     - 1 for an event header, 2 for a data word, 3 for a padded data word
+   * - 63:0
+     - the word
+
+``writes.hex`` holds one 128-bit line for every hit word that is written
+to an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:96
+     - core cycle that ends with the SRAM write edge
+   * - 95:48
+     - time of the ``rxclk`` edge at which the input register held the last
+       bit of the hit (ps)
+   * - 47:32
+     - SRAM number (``2q`` or ``2q + 1``) in bits 35:32, address in bits
+       44:36
+   * - 31:0
+     - the word as stored
+
+Core cycle ``k`` is the cycle that begins at the ``k``-th rising edge of
+``clk_core`` after the edge that starts cycle 0 (specification, Crossing
+counter and close), counted again after every ``rst_n`` pulse.
+
+Runs
+----
+
+The testbench has at most twelve runs, chosen by ``+test=NAME``, and all of
+them together take less than 40 seconds in Verilator. The workload run
+prints ``FIGURE uplink_gbps``, ``FIGURE header_latency_max`` and
+``FIGURE write_latency_max``. Every run prints one line for each event
+header with its crossing, close cycle and latency, and ends with
+``BENCH PASS`` or ``BENCH FAIL``.
