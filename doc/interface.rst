@@ -199,7 +199,8 @@ while it is disabled.
      - 0
      - RO
      - 0
-     - receiver aligned, synchronized into ``clk_core``
+     - receiver aligned, synchronized into ``clk_core``, and the lane
+       enabled (0 from the edge at which the enable is written to 0)
    * - 3
      - ``LANE_CODE_ERRORS``
      - 7:0
@@ -229,8 +230,9 @@ while it is disabled.
      - 11:0
      - RO
      - 0
-     - ``(c - x) mod 4096`` of the last hit that reached the writer, with
-       ``c`` its corrected crossing and ``x`` the counter
+     - ``(c - x) mod 4096`` of the last hit that reached the writer, also
+       while the lane is disabled, with ``c`` its corrected crossing and
+       ``x`` the counter
    * - 
      - 
      - 15
@@ -239,6 +241,11 @@ while it is disabled.
      - a hit has reached the writer since ``rst_n``
 
 Counters saturate at 255. A write of any value to a counter clears it.
+A counter takes an event one cycle after the register that detects it: a
+code or disparity error at the edge after the decode register loads the
+character (``C1 + 4``), a drop at the edge after the writer stage
+(``C1 + 6``), and an alignment loss two edges after the synchronized
+aligned state falls.
 
 Block registers
 ~~~~~~~~~~~~~~~

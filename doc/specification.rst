@@ -116,10 +116,11 @@ The alignment state machine has three states.
      - candidate := that offset, go to CHECK (alignment is lost)
 
 A comma is a candidate equal to either form of K28.5. When commas are found
-at several offsets in one cycle, the lowest offset counts. In LOCKED, the
-character at the locked offset is written into the elastic buffer at the
-next rising edge of ``rxclk``, every cycle. Nothing is written in SEARCH or
-CHECK. The state ``aligned`` (LOCKED) is sent to ``clk_core`` through a
+at several offsets in one cycle, the lowest offset counts. In every cycle
+that begins in LOCKED, the character at the locked offset is written into
+the elastic buffer at the next rising edge of ``rxclk``. Nothing is written
+in a cycle that begins in SEARCH or CHECK, so the comma that locks the lane
+is not written, and the character in the cycle that loses alignment is. The state ``aligned`` (LOCKED) is sent to ``clk_core`` through a
 two-flop synchronizer, and every fall of the synchronized level counts one
 alignment loss.
 
@@ -148,9 +149,13 @@ per ``clk_core`` cycle.
 
 The decoder follows the standard 8b/10b code (IEEE 802.3 clause 36). Its
 running disparity starts negative when the lane leaves reset. A character
-that is not in the code table is a code error. A character whose disparity
-is not allowed at the current running disparity is a disparity error, and
-the running disparity then takes the value that the character leaves. Each
+in neither column of the code table is a code error only. A character found
+only in the column of the other running disparity is a disparity error.
+After every character, one in error included, the running disparity follows
+the sub-block rule of the standard. Each 6-bit and then each 4-bit sub-block
+leaves it positive when the sub-block has more ones than zeros or is
+``000111`` or ``0011``, negative when it has more zeros or is ``111000`` or
+``1100``, and unchanged otherwise. Each
 error is counted once per character, in the lane's counters.
 
 The assembly keeps a byte count from 0 to 3. A K character, a code error or
@@ -160,7 +165,9 @@ decoder and the assembly form one pipeline stage.
 
 The next stage adds the lane offset (0 to 8) to the crossing number and
 compares the amplitude with the lane threshold. A hit whose amplitude is
-below the threshold is discarded here and counted nowhere.
+below the threshold is discarded here and counted nowhere. This offset and
+threshold register is on ``rst_n``, not on the lane reset, so a hit that is
+in it when the lane is disabled still reaches the writer, which discards it.
 
 Packet writer
 ~~~~~~~~~~~~~
@@ -176,11 +183,15 @@ cycle in which the hit is in the writer stage. With the corrected crossing
 #. A hit with ``ahead > 8`` is dropped as early.
 #. A hit with ``ahead < -57`` is dropped as late.
 #. A hit older than the open packet (``ahead(c) < ahead(o)``) is dropped.
+   With no packet open, a hit whose crossing is not later than that of the
+   newest packet in the queue is dropped too. This happens only after a
+   disable has closed a packet, and it keeps one packet per crossing.
 #. A hit of the open packet's crossing joins it, unless the packet holds 31
    hits, in which case it is dropped.
 #. Any other hit closes the open packet, if there is one, and opens a new
-   packet for ``c``, unless 32 closed packets would then wait in the
-   descriptor queue, in which case it is dropped.
+   packet for ``c``, unless the descriptor queue at the start of the cycle
+   and the open packet together hold 32 packets. The hit is then dropped
+   and the open packet stays open.
 
 While the lane is disabled, the writer closes its open packet and
 discards every hit that reaches it, without counting or flagging it.
@@ -192,7 +203,10 @@ yet. Early hits beyond ``x + 8`` and late hits of closed crossings are only
 counted.
 
 A packet opens with its header slot at the ring's write pointer and its
-first hit in the next word. It closes on a timeout, on a hit of a later
+first hit in the next word. A packet takes an even number of ring words:
+when its hit count is even, the word after its last hit stays unused. Every
+lane header is therefore at an even ring word, in the even SRAM, and the
+first hit of a packet is always odd. It closes on a timeout, on a hit of a later
 crossing, or when the lane is disabled. At close the writer pushes the hit
 count into the descriptor queue, marks the crossing in the packet map, and
 queues the header write.
@@ -201,8 +215,8 @@ The ring is 256 words and needs no full check. The writer keeps a release
 pointer, the start of the oldest packet that the merger has not taken. Every
 packet between the release pointer and the write pointer received its hits
 within the last 72 crossings (144 cycles), and the buffer delivers at most
-one character per cycle, so the ring holds at most 36 hits and 36 headers
-that are not released, 72 words of 256. A write therefore never lands on a
+one character per cycle, so the ring holds at most 36 hits, 36 headers and 36
+unused words that are not released, 108 words of 256. A write therefore never lands on a
 packet that the merger is still reading, which the merger takes at most 64
 crossings before its release pointer. The limits of rules 5 and 6 cannot be
 reached at the specified ``rxclk`` rate, at which a lane gives at most 26
@@ -257,7 +271,7 @@ Crossing ``N`` closes in the first cycle in which ``x = N + 64`` (cycle 0
 below). In that cycle every writer reads bit 0 of its maps and, when the
 packet bit is set, pops the head of its queue. At the end of cycle 0 each
 writer registers its close information (packet present, flag, hit count),
-and it advances its release pointer by one plus the hit count. A crossing
+and it advances its release pointer by the packet's ring words. A crossing
 whose lanes show neither a packet nor a flag is empty and gets no event.
 
 Writers and merger start from ring word 0 at ``rst_n``, and both advance
@@ -272,7 +286,9 @@ Register ``XING_ADJ`` holds a 12-bit correction. While it is not zero, the
 counter adds it at the first step at which the block is quiet: every lane is
 disabled, and no writer has an open packet, a pending write, a queued
 descriptor or a bit set in either map. At that step ``x`` becomes
-``x + 1 + correction`` and the register returns to zero. The lane skew
+``x + 1 + correction`` and the register returns to zero. A write of
+``XING_ADJ`` in the cycle of that step is kept and waits for the next quiet
+step. The lane skew
 register shows how far a lane's hits lie from the counter, so software can
 measure the front ends' crossing phase, disable the lanes, write the
 correction and enable the lanes again.
@@ -290,11 +306,12 @@ ports are deselected.
 The quad write arbiter gives lane ``l mod 4 = s`` both write ports in every
 cycle ``k`` with ``k mod 4 = s``, counting core cycles from cycle 0 as
 defined under the crossing counter. In its slot a lane writes its pending hit word into the
-SRAM of the word's parity and its oldest queued header into the other SRAM
-when the header has the other parity. A header of the same parity waits for
-the next slot. Hits are at least four cycles apart, because the buffer
-delivers at most one character per cycle, so a lane has at most one pending
-hit. It can have two queued headers.
+SRAM of the word's parity and its oldest queued header into the even SRAM
+when the hit does not take it. Hits are at least four cycles apart, because
+the buffer delivers at most one character per cycle, so a lane has at most
+one pending hit. An even hit is never the first of its packet, so the hit
+after it is odd, and a header waits behind at most one hit. At most two
+headers are queued, and each is written within three slots.
 
 Hit write latency
 ~~~~~~~~~~~~~~~~~
@@ -358,17 +375,19 @@ slots and the event in progress alone.
 Lane select runs in cycle 2 and picks the lowest lane with a packet. From
 cycle 3 the merger reads two consecutive ring words of one lane per cycle,
 starting at the lane's start pointer, which points at the lane header. A
-packet is ``1 + count`` words long. When a read reaches the last word of a
+packet sends ``1 + count`` words and takes ``1 + count`` ring words rounded
+up to an even number, which is how far the lane's read pointer advances. When a read reaches the last word of a
 lane's packet, the next read, in the next cycle, is the first of the next
 lane with a packet, so a lane change costs no cycle. The next lane and its
 start pointer are chosen in the cycle of the read before, from the lane
 that is being read. When no lane is left, reading stops.
 
-For ring word ``p`` of lane ``l`` in quad ``q``, the odd SRAM ``2q + 1``
-reads address ``128 * (l mod 4) + floor(p / 2)`` and the even SRAM ``2q``
-reads address ``128 * (l mod 4) + floor(((p + 1) mod 256) / 2)``, so word
-``p`` and word ``p + 1`` arrive together whatever the parity of ``p``.
-Only the quad that is read has its read port selected.
+Every read starts at an even ring word ``p``, so both SRAMs of quad ``q``
+read address ``128 * (l mod 4) + p / 2`` and give words ``p`` and ``p + 1``
+of lane ``l`` together.
+Both SRAMs of the quad that is read have their read port selected in every
+read cycle, also when only one word is valid, and the other quads are not
+selected.
 
 The SRAM latches the address at the end of the read cycle and gives data
 after the falling edge of the next cycle, so the path from ``dout1`` to the
@@ -389,9 +408,10 @@ fall behind.
 
 The event header of crossing ``N`` is loaded into the output register at the
 end of cycle 4 and is on ``up_data`` in cycle 5, with ``up_sof`` high. The
-first data word follows in cycle 6. The header always takes its cycle: a
-word of the previous event that would have gone out in cycle 5 or later,
-the word held over, and a padded word that is due then are dropped.
+first data word follows in cycle 6. The read in cycle 1 that a new event cuts off ends the previous event
+like the last read of its last lane, so an odd word that it leaves goes out
+padded in cycle 4. The header always takes its cycle, so only a word of the
+previous event that would have gone out in cycle 5 or later is dropped.
 
 .. list-table:: Event header
    :header-rows: 1
@@ -418,8 +438,8 @@ with each event header.
 
 A lane's truncation flag for an event is set when the lane dropped a hit of
 that crossing (its flag bit at close), or when the lane had a packet in the
-event and not all of its ``1 + count`` words went out before the next event
-header.
+event and the last word of that packet was not on ``up_data`` before the
+next event header.
 
 Close and event timing
 ~~~~~~~~~~~~~~~~~~~~~~

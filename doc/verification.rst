@@ -146,6 +146,40 @@ to an SRAM.
    * - 31:0
      - the word as stored
 
+Testbench timing
+----------------
+
+The model's cycles hold only if the testbench drives and samples exactly as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - register command start ``S``
+     - the command's time, or 2000 ps after ``reg_ack`` fell for the
+       previous command, whichever is later
+   * - address, data and ``reg_write``
+     - set at ``S``
+   * - ``reg_req`` rises
+     - at ``S + 12500`` ps
+   * - ``reg_rdata`` sampled, ``reg_req`` falls
+     - 2000 ps after the edge that raises ``reg_ack``
+   * - command finished
+     - when ``reg_ack`` falls
+   * - uplink word
+     - counts in cycle ``k`` when ``up_valid`` is high at the edge that ends
+       cycle ``k``
+   * - a word or SRAM write in a cycle cut by ``rst_n``
+     - lost
+   * - kind 2 character with bit 16 set
+     - afterwards the encoder's running disparity is positive for more than
+       five ones, negative for fewer than five, unchanged for five
+   * - clock stop and start
+     - no rising edge at or after the stop time, the first edge after a
+       start at the start time, and edge numbers keep counting
+
 Core cycle ``k`` is the cycle that begins at the ``k``-th rising edge of
 ``clk_core`` after the edge that starts cycle 0 (specification, Crossing
 counter and close), counted again after every ``rst_n`` pulse.

@@ -1,0 +1,162 @@
+Bhiwandi-ELC design review
+==========================
+
+The plan was reviewed before design work by reading it against the
+requirements, and a second reading of the plan found six more cases (S1 to
+S6). Nothing in either review was simulated. Each finding below has its fix
+in the specification and a test or run that covers it. The outcome column
+names the run and what it showed. A finding stays open until that run
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - outcome
+   * - R1
+     - serious
+     - Lane 0 has one-hit packets in crossings 100 and 101. With one head
+       descriptor reloaded from the ring, 101 still shows 100 when it
+       closes, is judged empty and its hit is lost without a flag.
+     - Each writer queues the hit count of every closed packet and marks
+       its crossing in a packet map, so every close sees the lane's packet
+       for exactly that crossing. No descriptor goes through the ring.
+     - bench ``consecutive``, and the truncation flags of ``workload``
+       against the model
+     - open
+   * - R2
+     - serious
+     - A lone hit times out at 58 behind and its header is fetched back
+       after its crossing has closed, or a hit accepted late opens a
+       packet after its own timeout.
+     - Timeout at 58 behind, late drop at 58 behind, one counter sample for
+       both. The header is written at most 12 cycles after the timeout and
+       first read 15 cycles after it (specification, Close and event
+       timing).
+     - bench ``isolated`` (every lane, word parity, slot phase and counter
+       phase, hits 57 and 58 behind)
+     - open
+   * - R3
+     - serious
+     - Writing a disabled lane's offset is lost or hangs the handshake.
+       Disabling a lane reset its writer while the merger kept its read
+       pointer. A stopped rxclk keeps a synchronized enable from the
+       receiver.
+     - The enable resets only the receive path, asynchronously in both
+       domains. Lane registers, counters, writer, queue and pointers stay
+       on ``rst_n``. A disabled lane closes its open packet.
+     - bench ``lane_reset``
+     - open
+   * - R4
+     - serious at 20 lanes
+     - Five macro rows need 2,383 um of a 2,140 um core height at 20 lanes.
+     - The floorplan follows ``LANES``. The outline and channels are
+       derived from the synthesized area before ``LANES`` is chosen.
+     - floorplan run at the chosen ``LANES`` and the floorplan check in CI
+     - open
+   * - R5
+     - minor
+     - Returning consumed read pointers on one shared bus falls behind at
+       peak, and writers see full rings that are nearly empty.
+     - No pointer returns. Each writer advances its own release pointer at
+       the close of its packet, and the ring cannot fill (specification,
+       Packet writer).
+     - bench ``workload``: no drop other than by the window and order rules,
+       checked against the model
+     - open
+   * - R6
+     - minor
+     - With 10 ns on the write-pointer Gray bus the hit latency is 12.06
+       cycles.
+     - The SDC holds the write-pointer buses to 6 ns, and the latency table
+       counts it (11.73 cycles).
+     - bench figure ``write_latency_max``, Gray-bus report after routing
+     - open
+   * - R7
+     - minor
+     - A late hit 58 to 63 behind was only counted, so the next header
+       showed its lane untruncated.
+     - Every drop of a crossing that has not closed sets that lane's flag
+       bit for the crossing in its flag map, with or without a packet.
+     - bench ``late``
+     - open
+   * - R8
+     - minor
+     - ``addr1[8:7]`` of each SRAM sit on the south edge, inside the lane
+       select path.
+     - The floorplan names those pins, and the read address is timed to
+       both corners of the macro.
+     - placement run: the lane-select path in the timing report
+     - open
+   * - R9
+     - minor
+     - The input clock mux makes rxclk insertion about 1.4 ns against the
+       1.0 ns minimum input delay.
+     - Delay on the data inputs where hold needs it.
+     - hold at ``rxdata`` after the clock tree and after routing
+     - open
+   * - R10
+     - minor
+     - Edge channels of 30 um carry 85 to 94 wires, 97% of their tracks.
+     - Channels are derived with the close wires counted (S6).
+     - global-route overflow map of the first placed design
+     - open
+   * - S1
+     - serious
+     - An overflowed packet's ring header is fetched before the writer has
+       written it, so the merger reads the previous lap's header, loses the
+       packet and misplaces every later one of that lane.
+     - No header fetch remains (S3). The ring header is read only as part
+       of its packet, after the close path has written it.
+     - bench ``burst`` and ``consecutive``, whose lane headers the model
+       checks word by word
+     - open
+   * - S2
+     - serious
+     - Lane 1 has packets in N and N+1. When N+1 closes the lane's oldest
+       descriptor is still N, so N+1 is judged empty and never gets its
+       header.
+     - A close takes the lane's packet of exactly the closing crossing from
+       the packet map and pops it at once, so older packets never block a
+       later crossing.
+     - bench ``consecutive`` (lane 0 with 12 hits in N, lane 1 in N and
+       N+1)
+     - open
+   * - S3
+     - serious
+     - With one hit per lane in each of 20 crossings, four descriptors a
+       quad close every two cycles and the header fetches outrun the read
+       port.
+     - Thirty-two hit counts per lane in the writer, sized from the link
+       rate, and no fetch.
+     - bench ``burst``
+     - open
+   * - S4
+     - serious
+     - The front ends are at crossing 2000 when ``rst_n`` ends, so every
+       hit falls outside the window for ever.
+     - ``LANE_SKEW`` shows each lane's distance from the counter, and
+       ``XING_ADJ`` adds a correction while the block is quiet.
+     - bench ``counter_align``
+     - open
+   * - S5
+     - serious
+     - A late hit on a lane with no packet in its crossing has no carrier
+       for its truncation flag.
+     - The flag map in each writer (R7) sends the flag with the close
+       information.
+     - bench ``late``
+     - open
+   * - S6
+     - minor
+     - Per-lane descriptor buses add about 480 wires to channels that hold
+       about 1,073 tracks.
+     - Close information is 7 wires per lane (packet, flag, five count
+       bits), 112 in all, and is counted in the channel budget.
+     - global-route overflow map of the first placed design
+     - open

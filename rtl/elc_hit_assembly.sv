@@ -1,0 +1,45 @@
+// Hit assembly
+module elc_hit_assembly (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        valid,
+  input  logic [7:0]  decoded_byte,
+  input  logic        decoded_k,
+  input  logic        character_error,
+
+  output logic        hit_valid,
+  output logic [31:0] hit
+);
+
+  logic [1:0]  count_q;
+  logic [31:0] hit_q;
+  logic        hit_valid_q;
+
+  // Shift data bytes in and restart on a K or a bad character
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q <= '0;
+      hit_valid_q <= 1'b0;
+    end else begin
+      hit_valid_q <= 1'b0;
+      if (valid) begin
+        if (decoded_k || character_error) begin
+          count_q <= '0;
+        end else begin
+          count_q <= count_q + 2'd1;
+          hit_valid_q <= (count_q == 2'd3);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid && !decoded_k && !character_error) begin
+      hit_q <= {hit_q[23:0], decoded_byte};
+    end
+  end
+
+  assign hit_valid = hit_valid_q;
+  assign hit = hit_q;
+
+endmodule

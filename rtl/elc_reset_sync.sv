@@ -1,0 +1,32 @@
+// Reset synchronizer
+module elc_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  input  logic scan_mode,
+  input  logic scan_rst_n,
+  output logic rst_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge async_rst_n) begin
+    if (!async_rst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // Bypass for scan so that the tester drives every reset directly. The mux
+  // is a kit cell to keep synthesis from merging it into the flops.
+  sky130_fd_sc_hd__mux2_1 u_scan_mux (
+    .A0 (stage2_q),
+    .A1 (scan_rst_n),
+    .S  (scan_mode),
+    .X  (rst_n)
+  );
+
+endmodule
