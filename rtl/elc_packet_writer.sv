@@ -287,7 +287,7 @@ module elc_packet_writer #(
       end
 
       // Check the ring and header queue bounds
-      assert (!start || ((write_pointer_q - release_q) < 8'd254));
+      assert (!start || ((header_slot - release_q) < 8'd254));
       assert (!close_now || !header_valid_q[1] || (slot && header_goes));
       assert (!close_now || ((packet_position >= 7'd6) && (packet_position <= 7'd72)));
     end
