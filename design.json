@@ -23,15 +23,35 @@
   "inc": [],
   "clocks": [
     {"port": "clk_core", "period_ns": 12.475, "target_ns": 12.475},
-    {"port": "rxclk", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[0]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[1]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[2]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[3]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[4]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[5]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[6]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[7]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[8]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[9]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[10]", "period_ns": 15.593, "target_ns": 15.593},
+    {"port": "rxclk[11]", "period_ns": 15.593, "target_ns": 15.593},
     {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "elc_tb",
-    "files": ["tb/elc_tb_probe_pkg.sv", "tb/elc_tb.sv"],
+    "files": [
+      "tb/elc_tb_probe_pkg.sv",
+      "tb/elc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -43,14 +63,28 @@
       "+test=reset",
       "+test=registers",
       "+test=errors",
-      "+test=counter_align"
+      "+test=counter_align",
+      "+test=maps"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/elc_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_uplink_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uplink_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -282,7 +282,8 @@ Block registers
      - 0
      - RO
      - 0
-     - the block is quiet (every lane disabled and every writer empty)
+     - the block was quiet in the cycle before (every lane disabled, and
+       every offset stage and writer empty)
 
 Requests that meet
 ------------------

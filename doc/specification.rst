@@ -284,8 +284,10 @@ Alignment correction
 
 Register ``XING_ADJ`` holds a 12-bit correction. While it is not zero, the
 counter adds it at the first step at which the block is quiet: every lane is
-disabled, and no writer has an open packet, a pending write, a queued
-descriptor or a bit set in either map. At that step ``x`` becomes
+disabled, and no writer has a hit in its offset stage, an open packet, a
+pending write, a queued descriptor or a bit set in either map. The quiet
+state is registered, so a step uses the quiet state of the cycle before
+it. At that step ``x`` becomes
 ``x + 1 + correction`` and the register returns to zero. A write of
 ``XING_ADJ`` in the cycle of that step is kept and waits for the next quiet
 step. The lane skew
@@ -365,15 +367,16 @@ Merger
 ~~~~~~
 
 The merger holds one set of event slots: for each lane a packet bit, a flag
-bit, the start pointer and the hit count, plus the event's crossing. It
-registers every writer's close information at the end of cycle 1. When the
-crossing is not empty, the slots take the new event at that edge, the
-previous event stops reading, and the read pointer of each lane that has a
-packet advances by one plus its hit count. An empty crossing leaves the
-slots and the event in progress alone.
+bit, the start pointer and the hit count, plus the event's crossing. In
+cycle 1 it sees every writer's close information. When the crossing is not
+empty, the slots take the new event at the end of cycle 1, and the read
+pointer of each lane that has a packet advances past it. An empty crossing
+leaves the slots and the event in progress alone.
 
-Lane select runs in cycle 2 and picks the lowest lane with a packet. From
-cycle 3 the merger reads two consecutive ring words of one lane per cycle,
+Lane select runs in cycle 1, on the close information itself, and picks the
+lowest lane with a packet. The read that the previous event makes in cycle
+1 is discarded, so its last read is the one in cycle 0. From cycle 2 the
+merger reads two consecutive ring words of one lane per cycle,
 starting at the lane's start pointer, which points at the lane header. A
 packet sends ``1 + count`` words and takes ``1 + count`` ring words rounded
 up to an even number, which is how far the lane's read pointer advances. When a read reaches the last word of a
@@ -389,11 +392,14 @@ Both SRAMs of the quad that is read have their read port selected in every
 read cycle, also when only one word is valid, and the other quads are not
 selected.
 
-The SRAM latches the address at the end of the read cycle and gives data
-after the falling edge of the next cycle, so the path from ``dout1`` to the
-read data register has half a cycle. The read data register holds both
-words in ring order, the number of valid words (1 or 2), the lane, and
-whether the words end the lane's packet and the event.
+The SRAM latches the address at the end of the read cycle ``a`` and gives
+data after the falling edge of cycle ``a + 1``. A register beside each SRAM
+takes ``dout1`` at the end of cycle ``a + 1``, so only that short path has
+half a cycle. The quad is selected in cycle ``a + 2``, and the read data
+register holds both words in ring order at its end, with the number of
+valid words (1 or 2), the lane, and whether the words end the lane's packet
+and the event. The framer takes them in cycle ``a + 3``, so a word read in
+cycle ``a`` is on ``up_data`` in cycle ``a + 4`` at the earliest.
 
 Framer
 ~~~~~~
@@ -408,8 +414,8 @@ fall behind.
 
 The event header of crossing ``N`` is loaded into the output register at the
 end of cycle 4 and is on ``up_data`` in cycle 5, with ``up_sof`` high. The
-first data word follows in cycle 6. The read in cycle 1 that a new event cuts off ends the previous event
-like the last read of its last lane, so an odd word that it leaves goes out
+first data word follows in cycle 6. The read in cycle 0 ends the previous event like the last read of its last
+lane when a new event cuts it off, so an odd word that it leaves goes out
 padded in cycle 4. The header always takes its cycle, so only a word of the
 previous event that would have gone out in cycle 5 or later is dropped.
 
@@ -457,10 +463,10 @@ Close and event timing
      - 12 at most
    * - crossing N closes (``x = N + 64``)
      - 12
-   * - close information in the merger
-     - 14
+   * - close information seen by the merger, lane select
+     - 13
    * - first read of the ring, lane header included
-     - 15
+     - 14
 
 .. list-table:: Event header timing (the cycle in which a register shows the step)
    :header-rows: 1
@@ -471,15 +477,18 @@ Close and event timing
      - 0
    * - close information registered in each writer
      - 1
-   * - event slots loaded, previous event's last read was in cycle 1
+   * - event slots and lane select registered, first read address (the
+       previous event's last read was in cycle 0)
      - 2
-   * - lane select registered, first read address
+   * - SRAM-side register holds the first read
      - 3
+   * - read data register holds the first read
+     - 4
    * - previous event's last word on ``up_data``
      - 4
    * - event header on ``up_data``, flags and CRC of the previous event final
      - 5
-   * - read data of cycle 3 registered, first data word on ``up_data``
+   * - first data word on ``up_data``
      - 6
 
 The header leaves at a fixed 5 cycles after its crossing closes, within the

@@ -582,6 +582,7 @@ class Model:
         self.counter = 0
         self.phase = 0
         self.adjust = 0
+        self.quiet_registered = 0
         self.request1 = 0
         self.request2 = 0
         self.acknowledge = 0
@@ -659,7 +660,9 @@ class Model:
 
     def quiet(self):
         for lane in range(LANES):
-            if self.registers[lane].enable or not self.writers[lane].empty():
+            if self.registers[lane].enable or self.core[lane].corrected is not None:
+                return False
+            if not self.writers[lane].empty():
                 return False
         return True
 
@@ -699,7 +702,8 @@ class Model:
             result.uplink.append((cycle, close_cycle, kind, word))
             self.output = None
 
-        quiet = self.quiet()
+        quiet = self.quiet_registered
+        quiet_now = self.quiet()
 
         # register access
         access = None
@@ -710,13 +714,17 @@ class Model:
             value = 0 if write else self.read_register(address, quiet)
             access = (address, write, command.payload & 0xFFFF, value)
 
-        self.merger_read(cycle)
+        read = self.merger_read(cycle)
         self.framer(cycle)
 
         adjust = self.adjust
         new_close = []
         for lane in range(LANES):
             self.writer_cycle(lane, cycle, counter, first, new_close)
+
+        # a read in the cycle of a non-empty close is the last of its event
+        if read is not None and new_close:
+            read[2] = True
         for lane in range(LANES):
             self.lane_cycle(lane, cycle)
 
@@ -754,6 +762,8 @@ class Model:
             else:
                 self.counter = (counter + 1) & 0xFFF
         self.phase ^= 1
+
+        self.quiet_registered = 1 if quiet_now else 0
 
         # acknowledge and request synchronizer
         acknowledge = self.acknowledge
@@ -991,8 +1001,11 @@ class Model:
 
     def merger_read(self, cycle):
         event = self.event
-        if event is None or event.index >= len(event.packets) or cycle < event.close_cycle + 3:
-            return
+        if event is None or event.index >= len(event.packets) or cycle < event.close_cycle + 2:
+            return None
+        if self.close_info is not None:
+            # a new event loads at the end of this cycle, so this read is discarded
+            return None
         lane, start, count, serial = event.packets[event.index]
         if (start + event.position) & 1:
             raise ModelError("lane %d read starts at odd ring word %d" % (lane, start + event.position))
@@ -1010,8 +1023,9 @@ class Model:
         if event.position == length:
             event.index += 1
             event.position = 0
-        cut = self.close_info is not None
-        self.read_data[cycle + 2] = (event, words, event.index == len(event.packets) or cut)
+        entry = [event, words, event.index == len(event.packets)]
+        self.read_data[cycle + 3] = entry
+        return entry
 
     # Framer
     def framer(self, cycle):

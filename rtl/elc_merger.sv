@@ -58,29 +58,33 @@ module elc_merger #(
   end
 
   // Event steps after the load
-  logic select_start;
+  logic event_wait;
   logic event_switch;
   logic event_header;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_start <= 1'b0;
+      event_wait <= 1'b0;
       event_switch <= 1'b0;
       event_header <= 1'b0;
     end else begin
-      select_start <= event_load;
-      event_switch <= select_start;
+      event_wait <= event_load;
+      event_switch <= event_wait;
       event_header <= event_switch;
     end
   end
 
-  // Lowest lane still to be read
+  // Lowest lane still to be read. At a load the choice is made on the close
+  // information itself, so the first read comes one cycle after the load.
   logic [LANES-1:0] pending;
+  logic [LANES-1:0] choice;
   logic [LANES-1:0] next_onehot;
   logic             lower_pending;
   logic [4:0]       next_lane;
   logic [6:0]       next_start;
   logic [4:0]       next_count;
+
+  assign choice = event_load ? close_packet : pending;
 
   always_comb begin
     lower_pending = 1'b0;
@@ -88,11 +92,11 @@ module elc_merger #(
     next_start = 7'd0;
     next_count = 5'd0;
     for (int l = 0; l < LANES; l++) begin
-      next_onehot[l] = pending[l] && !lower_pending;
-      lower_pending = lower_pending || pending[l];
+      next_onehot[l] = choice[l] && !lower_pending;
+      lower_pending = lower_pending || choice[l];
       next_lane = next_lane | (next_onehot[l] ? 5'(l) : 5'd0);
-      next_start = next_start | (next_onehot[l] ? slot_start[l] : 7'd0);
-      next_count = next_count | (next_onehot[l] ? slot_count[l] : 5'd0);
+      next_start = next_start | (next_onehot[l] ? (event_load ? start_next[l] : slot_start[l]) : 7'd0);
+      next_count = next_count | (next_onehot[l] ? (event_load ? close_count[5*l +: 5] : slot_count[l]) : 5'd0);
     end
   end
 
@@ -109,7 +113,7 @@ module elc_merger #(
   logic       lane_step;
 
   assign packet_ends = read_left <= 5'd1;
-  assign lane_step = select_start || (read_active && packet_ends);
+  assign lane_step = event_load || (read_active && packet_ends);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,12 +122,9 @@ module elc_merger #(
       read_lane <= 5'd0;
       read_pointer <= 7'd0;
       read_left <= 5'd0;
-    end else if (event_load) begin
-      pending <= close_packet;
-      read_active <= 1'b0;
     end else if (lane_step) begin
-      pending <= pending & ~next_onehot;
-      read_active <= |pending;
+      pending <= choice & ~next_onehot;
+      read_active <= |choice;
       read_lane <= next_lane;
       read_pointer <= next_start;
       read_left <= next_count;
@@ -157,16 +158,44 @@ module elc_merger #(
       fetch_packet_end <= 1'b0;
       fetch_event_end <= 1'b0;
     end else begin
-      fetch_valid <= read_active;
+      // The previous event's read in the load cycle would reach the framer in
+      // the header cycle, so it is dropped here.
+      fetch_valid <= read_active && !event_load;
       for (int q = 0; q < QUADS; q++) begin
         fetch_quad[q] <= read_enable[2*q];
       end
       fetch_lane <= read_lane;
       fetch_two <= read_left != 5'd0;
       fetch_packet_end <= packet_ends;
-      // End the event at the read that the next event cuts off, so that the
-      // framer pads an odd last word instead of holding it.
-      fetch_event_end <= event_load || (packet_ends && !(|pending));
+      fetch_event_end <= packet_ends && !(|pending);
+    end
+  end
+
+  // Wait stage, while the SRAM-side registers take the read data
+  logic             wait_valid;
+  logic [QUADS-1:0] wait_quad;
+  logic [4:0]       wait_lane;
+  logic             wait_two;
+  logic             wait_packet_end;
+  logic             wait_event_end;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid <= 1'b0;
+      wait_quad <= '0;
+      wait_lane <= 5'd0;
+      wait_two <= 1'b0;
+      wait_packet_end <= 1'b0;
+      wait_event_end <= 1'b0;
+    end else begin
+      wait_valid <= fetch_valid;
+      wait_quad <= fetch_quad;
+      wait_lane <= fetch_lane;
+      wait_two <= fetch_two;
+      wait_packet_end <= fetch_packet_end;
+      // End the event at the last read that the next event leaves it, so
+      // that the framer pads an odd last word instead of holding it.
+      wait_event_end <= fetch_event_end || event_load;
     end
   end
 
@@ -178,8 +207,8 @@ module elc_merger #(
     even_word = 32'd0;
     odd_word = 32'd0;
     for (int q = 0; q < QUADS; q++) begin
-      even_word = even_word | (fetch_quad[q] ? read_data[32*(2*q) +: 32] : 32'd0);
-      odd_word = odd_word | (fetch_quad[q] ? read_data[32*(2*q+1) +: 32] : 32'd0);
+      even_word = even_word | (wait_quad[q] ? read_data[32*(2*q) +: 32] : 32'd0);
+      odd_word = odd_word | (wait_quad[q] ? read_data[32*(2*q+1) +: 32] : 32'd0);
     end
   end
 
@@ -202,13 +231,13 @@ module elc_merger #(
       data_packet_end <= 1'b0;
       data_event_end <= 1'b0;
     end else begin
-      data_valid <= fetch_valid;
+      data_valid <= wait_valid;
       data_first <= even_word;
       data_second <= odd_word;
-      data_two <= fetch_two;
-      data_lane <= fetch_lane;
-      data_packet_end <= fetch_packet_end;
-      data_event_end <= fetch_event_end;
+      data_two <= wait_two;
+      data_lane <= wait_lane;
+      data_packet_end <= wait_packet_end;
+      data_event_end <= wait_event_end;
     end
   end
 

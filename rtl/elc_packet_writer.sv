@@ -38,6 +38,10 @@ module elc_packet_writer #(
 
   logic        stage_valid_q;
   logic [31:0] stage_hit_q;
+  logic [11:0] stage_ahead_q;
+  logic [11:0] corrected;
+  logic [11:0] xing_next;
+  logic [7:0]  open_ahead_q;
   logic [11:0] hit_crossing;
 
   logic        open_q;
@@ -122,8 +126,15 @@ module elc_packet_writer #(
     end
   end
 
+  // Place the hit against the counter of the next cycle, so that the writer
+  // stage needs no subtraction. A correction of the counter happens only
+  // while every lane is idle, with this stage empty.
+  assign corrected = hit[31:20] + 12'(offset);
+  assign xing_next = xing + 12'(!xing_first);
+
   always_ff @(posedge clk) begin
-    stage_hit_q <= {hit[31:20] + 12'(offset), hit[19:0]};
+    stage_hit_q <= {corrected, hit[19:0]};
+    stage_ahead_q <= corrected - xing_next;
   end
 
   assign hit_crossing = stage_hit_q[31:20];
@@ -131,8 +142,8 @@ module elc_packet_writer #(
   // Place the hit and the open packet against the counter. An open packet
   // lies from 57 behind to 8 ahead of the counter, and a hit that passes the
   // window check also does, so eight bits are enough for their distances.
-  assign ahead_hit = hit_crossing - xing;
-  assign ahead_open = open_crossing_q[7:0] - xing[7:0];
+  assign ahead_hit = stage_ahead_q;
+  assign ahead_open = open_ahead_q;
   assign behind_open = hit_crossing[7:0] - open_crossing_q[7:0];
   assign behind_closed = hit_crossing[7:0] - newest_closed_q;
 
@@ -194,6 +205,15 @@ module elc_packet_writer #(
     if (start) begin
       open_crossing_q <= hit_crossing;
       open_header_q <= header_slot;
+    end
+  end
+
+  // Keep the open packet's distance from the counter
+  always_ff @(posedge clk) begin
+    if (start) begin
+      open_ahead_q <= ahead_hit[7:0] - 8'(step);
+    end else begin
+      open_ahead_q <= open_ahead_q - 8'(step);
     end
   end
 
@@ -359,7 +379,7 @@ module elc_packet_writer #(
   assign drop = drop_q;
   assign skew = skew_q;
   assign skew_valid = skew_valid_q;
-  assign idle = !open_q && !pending_valid_q && !header_valid_q[0] && (queue_used == 6'd0)
+  assign idle = !stage_valid_q && !open_q && !pending_valid_q && !header_valid_q[0] && (queue_used == 6'd0)
              && !packet_map_busy && !(|flag_map_q);
 
 endmodule

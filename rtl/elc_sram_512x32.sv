@@ -13,6 +13,7 @@ module elc_sram_512x32 (
   logic        write_select_n;
   logic        read_select_n;
   logic [31:0] unused_write_port_data;
+  logic [31:0] macro_read_data;
 
   // Deselect both ports in scan
   assign write_select_n = ~(write_enable & ~scan_mode);
@@ -30,7 +31,13 @@ module elc_sram_512x32 (
     .clk1   (clk),
     .csb1   (read_select_n),
     .addr1  (read_address),
-    .dout1  (read_data)
+    .dout1  (macro_read_data)
   );
+
+  // Register the read data beside the macro, because dout1 comes only after
+  // the falling edge and the merger lies across the macro field
+  always_ff @(posedge clk) begin
+    read_data <= macro_read_data;
+  end
 
 endmodule

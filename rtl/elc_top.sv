@@ -127,8 +127,15 @@ module elc_top #(
     .quiet                (quiet)
   );
 
-  // The block is quiet with every lane disabled and drained
-  assign quiet = !(|lane_enable) && (&lane_idle);
+  // Register the quiet state, which gathers every lane's idle flags across
+  // the lane band before it reaches the counter and the register bank
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      quiet <= 1'b0;
+    end else begin
+      quiet <= !(|lane_enable) && (&lane_idle);
+    end
+  end
 
   // Lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane

@@ -702,6 +702,31 @@ def wrong_disparity_byte(case, disparity):
             return code
 
 
+ALTERNATE_SWAP = {0b0111: 0b1110, 0b1110: 0b0111, 0b1000: 0b0001, 0b0001: 0b1000}
+ALTERNATE_BYTES = (0xF1, 0xF2, 0xF4)
+PRIMARY_BYTES = (0xEB, 0xED, 0xEE)
+
+
+def seventh_swapped(byte, disparity):
+    """D.x.7 with the A7 and P7 forms exchanged, a code group in neither column."""
+    code = model.encode(byte, 0, disparity)[0]
+    return (code & ~0xF) | ALTERNATE_SWAP[code & 0xF]
+
+
+def false_comma(codes):
+    """True when a comma shows at an offset other than the character boundary."""
+    for previous, current in zip(codes, codes[1:]):
+        window = (previous << 10) | current
+        for offset in range(1, 10):
+            if (window >> offset) & 0x3FF in (model.COMMA_NEGATIVE, model.COMMA_POSITIVE):
+                return True
+    return False
+
+
+ERROR_KINDS = ["invalid 0", "invalid 1", "invalid 2", "invalid 3", "disparity", "disparity",
+               "comma", "control", "offset", "offset"] + ["seventh %d" % index for index in range(6)]
+
+
 # 9. code errors and alignment
 def case_errors():
     case = Case("errors", 909)
@@ -711,8 +736,10 @@ def case_errors():
     for lane in range(LANES):
         edge = case.lane_edge_for_cycle(lane, start)
         end = case.lane_edge(lane, case.cycle_time(cycles - 150))
-        disturb = [edge + 60 + 40 * index for index in range(6)]
-        kind = lane % 4
+        disturb = [edge + 60 + 40 * index for index in range(len(ERROR_KINDS))]
+        shift = (5 * lane) % len(ERROR_KINDS)
+        kinds = ERROR_KINDS[shift:] + ERROR_KINDS[:shift]
+        bit_offset = case.config.bit_offset[lane]
         while edge < end:
             if any(d - 6 <= edge <= d + 30 for d in disturb):
                 edge += 1
@@ -720,33 +747,54 @@ def case_errors():
             cycle = case.writer_cycle(lane, edge)
             case.hit(lane, edge, cycle // 2 - 15)
             edge += 5
-        for index, edge in enumerate(disturb):
+        for index, (edge, kind) in enumerate(zip(disturb, kinds)):
             cycle = case.writer_cycle(lane, edge + 3)
             channel, amplitude = case.unique()
             word = model.hit_word(cycle // 2 - 15, channel, amplitude)
             prefix = [data_byte(case), data_byte(case)]
-            if kind == 0:
+            if kind.startswith("invalid"):
                 # invalid code group inside a hit, balanced or not
-                error = [0b0000011111, 0b0101011111, 0b1111100000, 0b1010100000][index % 4]
+                error = [0b0000011111, 0b0101011111, 0b1111100000, 0b1010100000][int(kind[-1])]
                 case.characters(lane, edge, prefix + [("raw", error, True)] + hit_bytes(word))
-            elif kind == 1 and index % 2 == 0:
+            elif kind == "disparity":
                 # data code group of the other running disparity inside a hit
                 disparity = case.characters(lane, edge, prefix)
                 wrong = wrong_disparity_byte(case, disparity)
                 case.characters(lane, edge + 2, [("raw", wrong, True)] + hit_bytes(word))
-            elif kind == 1:
+            elif kind == "comma":
                 # comma of the other running disparity between hits
                 disparity = case.disparity(lane, edge)
                 comma = model.encode(model.K28_5, 1, 1 - disparity)[0]
                 case.characters(lane, edge, [("raw", comma, True)])
                 case.hit(lane, edge + 2, case.writer_cycle(lane, edge + 2) // 2 - 15)
-            elif kind == 2:
+            elif kind == "control":
                 # K character inside a hit
                 case.characters(lane, edge, prefix + [(1, 0x3C)] + hit_bytes(word))
-            else:
+            elif kind == "offset":
+                # bit offset change, which loses alignment until two commas at the new offset
                 case.hit(lane, edge, case.writer_cycle(lane, edge) // 2 - 15)
-                if index in (2, 4):
-                    case.bit_offset(lane, edge + 10, (case.config.bit_offset[lane] + 3 * index) % 10)
+                bit_offset = (bit_offset + 1 + case.random.randrange(9)) % 10
+                case.bit_offset(lane, edge + 10, bit_offset)
+            else:
+                # D.x.7 sent with A7 where P7 is needed and the reverse, at either disparity
+                step = int(kind[-1])
+                alternate = step % 2 == 0
+                while True:
+                    disparity = case.disparity(lane, edge)
+                    codes = []
+                    for control, value in prefix:
+                        code, disparity = model.encode(value, control, disparity)
+                        codes.append(code)
+                    group = ALTERNATE_BYTES if alternate == (disparity == 0) else PRIMARY_BYTES
+                    wrong = seventh_swapped(group[(step // 2 + lane) % 3], disparity)
+                    after = model.disparity_after(wrong, disparity)
+                    codes += [wrong, model.encode((word >> 24) & 0xFF, 0, after)[0]]
+                    if not false_comma(codes):
+                        break
+                    # move the hit one crossing back, since its first byte is the crossing
+                    prefix = [data_byte(case), data_byte(case)]
+                    word = model.hit_word((word >> 20) - 1, channel, amplitude)
+                case.characters(lane, edge, prefix + [("raw", wrong, True)] + hit_bytes(word))
     at = case.cycle_time(cycles - 120)
     for lane in range(LANES):
         for field in (LANE_STATUS, LANE_CODE_ERRORS, LANE_DISPARITY_ERRORS, LANE_ALIGN_LOSSES, LANE_DROPS):
@@ -807,6 +855,72 @@ def case_counter_align():
     return case, begin + 40 * 7 + 7 * LANES + 100
 
 
+def exact_edge(case, lane, cycle):
+    """Edge of a hit that reaches the writer exactly in cycle."""
+    edge = case.lane_edge_for_cycle(lane, cycle)
+    if case.writer_cycle(lane, edge) != cycle:
+        raise SystemExit("%s: no hit of lane %d reaches the writer in cycle %d" % (case.name, lane, cycle))
+    return edge
+
+
+def close_sweep(case, lane, cycle):
+    """Packets closed by a hit of a later crossing at every distance, in both phases."""
+    plan = [(4, -55 + index) for index in range(64)]
+    plan += [(4, 7), (5, 8), (4, 7)]
+    plan += [(6, 6 - index) for index in range(62)]
+    for gap, ahead in plan:
+        cycle += gap
+        case.hit(lane, exact_edge(case, lane, cycle), cycle // 2 + ahead)
+    return cycle
+
+
+def older_drops(case, lane, cycle):
+    """Hits older than the open packet, flagged from bit 69 of the flag map down."""
+    crossing = cycle // 2 + 8
+    case.hit(lane, exact_edge(case, lane, cycle), crossing)
+    for index in range(1, 11):
+        cycle += 4
+        case.hit(lane, exact_edge(case, lane, cycle), crossing - 3 * index + 2)
+    return cycle
+
+
+# 11. packet and flag maps
+def case_maps():
+    case = Case("maps", 1111, fast_lanes=range(LANES))
+    offsets = [lane % 9 for lane in range(LANES)]
+    enabled = enable_all(case, offsets)
+    cycle = even(enabled[-1] + 40)
+    for group in range(3):
+        for lane in range(group, LANES, 3):
+            end = close_sweep(case, lane, cycle)
+            end = older_drops(case, lane, end + 4)
+            end = older_drops(case, lane, end + 5)
+        cycle = even(end + 20)
+
+    # disable a lane right after a hit 8 crossings ahead, in both cycles of a crossing
+    at = case.cycle_time(cycle)
+    last = 0
+    for phase in (0, 1):
+        for lane in range(LANES):
+            at = case.access_at(lambda access: access % 2 == phase, max(at, case.after_register(model.NEXT_COMMAND_GAP)))
+            start, first = case.probe(at)
+            access = first + 1 - case.release
+            crossing = access // 2 + 8
+            case.hit(lane, exact_edge(case, lane, access), crossing)
+            case.write(8 * lane + LANE_CTRL, offsets[lane] << 4, at)
+            enabled = case.configure(lane, 1, offsets[lane])
+
+            # send the crossing that the disable closed, then a later one
+            edge = traffic_start(case, lane, enabled)
+            case.hit(lane, edge, crossing)
+            last = case.writer_cycle(lane, edge + 8)
+            case.hit(lane, edge + 8, last // 2)
+            at = 0
+    for lane in range(LANES):
+        case.read(8 * lane + LANE_DROPS, case.cycle_time(last + 140))
+    return case, last + 140 + 7 * LANES + 60
+
+
 CASES = [
     ("workload", case_workload),
     ("isolated", case_isolated),
@@ -818,6 +932,7 @@ CASES = [
     ("registers", case_registers),
     ("errors", case_errors),
     ("counter_align", case_counter_align),
+    ("maps", case_maps),
 ]
 
 

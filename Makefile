@@ -1,0 +1,113 @@
+# Bhiwandi-ELC build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+export TMPDIR := /tmp
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+FLOW := build/flow
+OPENROAD := openroad -no_init -no_splash -exit
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl
+
+.PHONY: synth scan floorplan pdn place groute pictures test count-lanes check-floorplan check-floorplan-fails FORCE
+
+synth: $(FLOW)/synth.v
+scan: $(FLOW)/2_scan.odb
+floorplan: $(FLOW)/3_floorplan.odb
+pdn: $(FLOW)/4_pdn.odb
+place: $(FLOW)/5_place.odb
+groute: $(FLOW)/6_groute.odb
+
+# Stage inputs, hashed by content
+# Each stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and never on a date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@cat $(filter-out FORCE,$^) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+$(FLOW)/synth.hash: flow/synth.tcl flow/settings.tcl $(RTL_FILES) $(FLOW)/sram/$(SRAM)_TT_1p8V_25C.lib FORCE
+	$(stamp)
+$(FLOW)/scan.hash: flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW)/synth.v FORCE
+	$(stamp)
+$(FLOW)/floorplan.hash: flow/floorplan.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/2_scan.odb FORCE
+	$(stamp)
+$(FLOW)/pdn.hash: flow/pdn.tcl $(FLOW_SCRIPTS) $(FLOW)/3_floorplan.odb FORCE
+	$(stamp)
+$(FLOW)/place.hash: flow/place.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/4_pdn.odb FORCE
+	$(stamp)
+$(FLOW)/groute.hash: flow/groute.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/5_place.odb FORCE
+	$(stamp)
+FORCE:
+
+# Run-time SRAM views
+$(FLOW)/sram/$(SRAM)_TT_1p8V_25C.lib: $(SRAM_VIEWS)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+$(FLOW)/sram/$(SRAM).lef: $(SRAM_VIEWS)/lef/$(SRAM).lef
+	@mkdir -p $(dir $@)
+	awk '/^ *DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA 0.06 ;"; next } { print }' $< > $@
+
+# Stages
+define run_stage
+	@mkdir -p $(FLOW)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW)/logs/$(1).log; status=$${PIPESTATUS[0]}; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee $(FLOW)/logs/$(1).time; exit $$status
+endef
+
+$(FLOW)/synth.v: $(FLOW)/synth.hash
+	$(call run_stage,synth,yosys -q -l $(FLOW)/logs/synth.yosys.log -c flow/synth.tcl)
+$(FLOW)/2_scan.odb: $(FLOW)/scan.hash $(FLOW)/sram/$(SRAM).lef
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+$(FLOW)/3_floorplan.odb: $(FLOW)/floorplan.hash
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+$(FLOW)/4_pdn.odb: $(FLOW)/pdn.hash
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+$(FLOW)/5_place.odb: $(FLOW)/place.hash
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+$(FLOW)/6_groute.odb: $(FLOW)/groute.hash
+	$(call run_stage,groute,$(OPENROAD) flow/groute.tcl)
+
+# Layout pictures for the run records
+pictures: $(FLOW)/6_groute.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/pictures.tcl
+
+# Floorplan check
+check-floorplan: $(FLOW)/5_place.odb
+	CHECK_DB=$(FLOW)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Check that the floorplan check fails on a spoiled database
+check-floorplan-fails: $(FLOW)/5_place.odb
+	CHECK_DB=$(FLOW)/5_place.odb SPOILED_DB=$(FLOW)/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl
+	@if CHECK_DB=$(FLOW)/spoiled.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/logs/check_spoiled.log 2>&1; then \
+	  echo "check_floorplan passed a spoiled database"; exit 1; \
+	else \
+	  grep "^FAIL" $(FLOW)/logs/check_spoiled.log; echo "check_floorplan failed the spoiled database, as it must"; \
+	fi
+
+# Test command of the README, run by CI
+# The function checks run first, then the flow to placement with its checks,
+# then the early sign-off run on the placed database.
+SIGNOFF_JOBS ?= 8
+test:
+	python3 tests/test_model.py
+	python3 tests/gen_cases.py --check
+	signoff run signoff/elc_top.toml --only lock,design,bench,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/test_function
+	$(MAKE) check-floorplan check-floorplan-fails
+	signoff run signoff/elc_top.toml --early $(FLOW)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/test_early
+
+# Sizing runs of the synthesis at each accepted lane count
+count-lanes: $(FLOW)/sram/$(SRAM)_TT_1p8V_25C.lib
+	@for lanes in 12 16 20; do \
+	  mkdir -p build/count/$$lanes/logs; \
+	  cp -r $(FLOW)/sram build/count/$$lanes/; \
+	  LANES=$$lanes FLOW_BUILD=build/count/$$lanes yosys -q -l build/count/$$lanes/logs/synth.log -c flow/synth.tcl > /dev/null || exit 1; \
+	  echo "count-lanes: LANES=$$lanes $$(grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' build/count/$$lanes/synth_stat.txt | tail -1)"; \
+	done

@@ -1,0 +1,88 @@
+# Design loading
+
+# Read the kit's LEF views
+proc read_lefs {} {
+  global tech_lef cell_lef sram_lef
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+}
+
+# Read every corner's Liberty
+proc read_corners {} {
+  global corners cell_lib_dir sram_lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+    read_liberty -corner $corner $sram_lib
+  }
+}
+
+# Read the wire model
+proc read_wire_model {} {
+  global platform_dir signal_layers clock_layers
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Read constraints, failing on any timer warning
+# A pattern that matches nothing is only a warning in OpenSTA, so the warning
+# procedure is swapped for an error while the file is read.
+proc read_constraints {sdc} {
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    error "STA-$id $message (timer warnings are errors while the constraints are read)"
+  }
+  set failed [catch {read_sdc $sdc} result]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_plain ::sta::sta_warn
+  if {$failed} {
+    error "reading $sdc: $result"
+  }
+  puts "load: read $sdc"
+}
+
+# Check that every endpoint and input is constrained
+# check_setup also lists inputs that only a set_max_delay bounds, so inputs
+# are judged by their paths instead. An input fails when one of its
+# unconstrained paths reaches a register or an output, and passes when case
+# analysis stops every such path at a gate. Scan pins that nothing drives yet
+# wait for the chains, and an endpoint that only a set_max_delay times passes.
+proc check_constraints {} {
+  sta::with_output_to_variable findings {
+    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  }
+  set problems {}
+  set unstitched 0
+  foreach line [split $findings "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning: There *" $line]} continue
+    if {[regexp {/(SCD|SCE)$} $line]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $line]]
+      if {$net eq "" || $net eq "NULL"} {
+        incr unstitched
+        continue
+      }
+    }
+    set pin [get_pins -quiet $line]
+    if {[llength $pin] && [llength [find_timing_paths -to $pin -path_delay max]]} continue
+    lappend problems $line
+  }
+  set registers [all_registers -cells]
+  foreach port [all_inputs] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+    foreach end [find_timing_paths -unconstrained -from $port -path_delay min_max -group_path_count 1000 -endpoint_path_count 1] {
+      if {![$end is_unconstrained]} continue
+      set pin [$end pin]
+      if {[$pin is_top_level_port] || [$pin instance] in $registers} {
+        lappend problems "input [get_full_name $port] reaches [get_full_name $pin] unconstrained"
+        break
+      }
+    }
+  }
+  if {[llength $problems]} {
+    puts [join $problems "\n"]
+    error "check_constraints: [llength $problems] unconstrained objects"
+  }
+  puts "load: constraints are complete ($unstitched scan pins wait for the chains)"
+}

@@ -1,0 +1,59 @@
+# Synthesis
+source flow/settings.tcl
+set rtl_files $::env(RTL_FILES)
+puts "synth: [llength $rtl_files] RTL files, mapping to [file tail $synth_lib]"
+
+# Read the kit cells and the SRAM as black boxes
+yosys read_liberty -lib $synth_lib
+yosys read_liberty -lib $sram_lib
+
+# Elaborate the RTL
+# A lane count from the environment overrides the RTL default, for sizing runs
+set parameters {}
+if {[info exists ::env(LANES)]} {
+  set parameters [list -G LANES=$::env(LANES)]
+}
+yosys read_slang --threads $synth_threads --top $design {*}$parameters {*}$rtl_files
+yosys hierarchy -check -top $design
+
+# Mark register outputs
+# Flattening leaves a register's net with the names of every port it passes,
+# and the cleanup keeps the first in alphabetical order. The attribute makes it
+# keep the register's own name, which the constraints and the equivalence
+# check look for.
+yosys select -set registers {t:$aldff t:$adff t:$dff t:$dffe t:$adffe t:$aldffe t:$sdff t:$sdffe %x:+[Q] w:* %i}
+yosys setattr -set register_output 1 @registers
+
+# Run the coarse and fine steps flat, leaving mapping to ABC below
+yosys synth -flatten -top $design -noabc
+
+# Drop assertions and prints, which are for simulation
+yosys chformal -remove
+yosys delete {t:$print t:$check}
+
+# Name every flop after its register bit
+yosys splitnets
+yosys rename -wire -move-to-cell {t:$_*DFF*}
+
+# Map flops with the slow corner's Liberty
+set dont_use {}
+foreach pattern $synth_dont_use {
+  lappend dont_use -dont_use $pattern
+}
+yosys dfflibmap -liberty $synth_lib {*}$dont_use
+yosys opt
+
+# Map the logic for delay
+yosys setundef -zero
+yosys abc -liberty $synth_lib -D $abc_delay_ps {*}$dont_use
+yosys splitnets
+yosys opt_clean -purge
+
+# Tie constants
+yosys hilomap -singleton -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]
+
+# Check and write the netlist
+yosys tee -o $build_dir/synth_check.txt check -assert -mapped
+yosys tee -o $build_dir/synth_stat.txt stat -liberty $synth_lib -liberty $sram_lib
+yosys write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+puts "synth: wrote $build_dir/synth.v"
