@@ -19,10 +19,7 @@ write_db $build_dir/6_groute.odb
 
 # Report timing on the global routes at the slow corner
 estimate_parasitics -global_routing
-foreach clock [lsort -dictionary [lmap clock [all_clocks] { get_name $clock }]] {
-  set path [lindex [find_timing_paths -to [get_clocks $clock] -corner $slow_corner -path_delay max] 0]
-  puts [format "groute: %-10s WNS %8.3f ns" $clock [sta::time_sta_ui [$path slack]]]
-}
+report_clock_slack groute
 report_tns -digits 3
 report_worst_slack -min -digits 3
 report_checks -path_delay max -corner $slow_corner -group_path_count 5 -digits 3 > $build_dir/6_groute_setup.rpt

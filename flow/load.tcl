@@ -86,3 +86,26 @@ proc check_constraints {} {
   }
   puts "load: constraints are complete ($unstitched scan pins wait for the chains)"
 }
+
+# Report the worst and total negative slack of each clock at the slow corner
+proc report_clock_slack {stage} {
+  global slow_corner
+  set failing {}
+  foreach end [find_timing_paths -corner $slow_corner -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+    set clock [$end target_clk]
+    set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+    dict lappend failing $name [$end slack]
+  }
+  foreach clock [lsort -dictionary [concat [lmap clock [all_clocks] { get_name $clock }] unclocked]] {
+    set slacks [expr {[dict exists $failing $clock] ? [dict get $failing $clock] : {}}]
+    if {[llength $slacks]} {
+      set worst [tcl::mathfunc::min {*}$slacks]
+    } elseif {$clock eq "unclocked"} {
+      continue
+    } else {
+      set worst [[lindex [find_timing_paths -to [get_clocks $clock] -corner $slow_corner -path_delay max] 0] slack]
+    }
+    puts [format "$stage: %-10s WNS %8.3f ns  TNS %10.3f ns  %d failing endpoints" $clock \
+      [sta::time_sta_ui $worst] [sta::time_sta_ui [tcl::mathop::+ 0.0 {*}$slacks]] [llength $slacks]]
+  }
+}

@@ -8,6 +8,9 @@ read_corners
 read_wire_model
 read_constraints $sdc_func
 check_constraints
+foreach pattern $repair_dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
 
 # Place globally, driven by timing and routability
 set_placement_padding -global -left $place_pad -right $place_pad
@@ -81,8 +84,12 @@ proc move_out_of_channels {} {
 puts "place: moved [move_out_of_channels] cells out of the channels"
 
 # Repair slew, capacitance and fanout
+# The resizer leaves nets under case analysis alone, so the scan mode and
+# enable nets, constant in this mode but not in shift, are freed for it.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -max_wire_length $max_wire_length
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 1]
 repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 2]
 puts "place: design repaired"
@@ -107,24 +114,7 @@ write_db $build_dir/5_place.odb
 # Report timing at the slow corner
 estimate_parasitics -placement
 report_design_area
-set failing {}
-foreach end [find_timing_paths -corner $slow_corner -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
-  set clock [$end target_clk]
-  set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
-  dict lappend failing $name [$end slack]
-}
-foreach clock [lsort -dictionary [concat [lmap clock [all_clocks] { get_name $clock }] unclocked]] {
-  set slacks [expr {[dict exists $failing $clock] ? [dict get $failing $clock] : {}}]
-  if {[llength $slacks]} {
-    set worst [tcl::mathfunc::min {*}$slacks]
-  } elseif {$clock eq "unclocked"} {
-    continue
-  } else {
-    set worst [[lindex [find_timing_paths -to [get_clocks $clock] -corner $slow_corner -path_delay max] 0] slack]
-  }
-  puts [format "place: %-10s WNS %8.3f ns  TNS %10.3f ns  %d failing endpoints" $clock \
-    [sta::time_sta_ui $worst] [sta::time_sta_ui [tcl::mathop::+ 0.0 {*}$slacks]] [llength $slacks]]
-}
+report_clock_slack place
 report_checks -path_delay max -corner $slow_corner -group_path_count 1 -format full_clock_expanded -digits 3 > $build_dir/5_place_setup.rpt
 report_checks -path_delay min -corner $fast_corner -group_path_count 1 -digits 3 > $build_dir/5_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/5_place_electrical.rpt

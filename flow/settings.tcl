@@ -108,6 +108,12 @@ set met5_strap_offset 13.6
 set sram_grid_halo 2.0
 
 # Placement
+# The probe cells carry their output on met5 and the low-power cells need
+# supplies that this block does not have, so repair never uses them.
+set repair_dont_use {
+  sky130_fd_sc_hd__probe_*
+  sky130_fd_sc_hd__lpflow_*
+}
 set place_threads 8
 set place_density 0.55
 set place_pad 1

@@ -25,7 +25,13 @@ yosys select -set registers {t:$aldff t:$adff t:$dff t:$dffe t:$adffe t:$aldffe 
 yosys setattr -set register_output 1 @registers
 
 # Run the coarse and fine steps flat, leaving mapping to ABC below
-yosys synth -flatten -top $design -noabc
+yosys synth -flatten -top $design -noabc -run :fine
+
+# Map carry chains to prefix adders
+# The default ripple carry maps to chains of maj3 cells of about 0.9 ns a bit
+# at the slow corner, which the window distances and pointers cannot afford.
+yosys techmap -map +/techmap.v -map +/choices/sklansky.v
+yosys synth -top $design -noabc -run fine:
 
 # Drop assertions and prints, which are for simulation
 yosys chformal -remove

@@ -723,8 +723,13 @@ def false_comma(codes):
     return False
 
 
+# wrong D.x.7 forms as (byte, disparity)
+SEVENTH_FORMS = [(byte, 0) for byte in ALTERNATE_BYTES] + [(byte, 1) for byte in PRIMARY_BYTES]
+SEVENTH_FORMS += [(byte, 1) for byte in ALTERNATE_BYTES] + [(byte, 0) for byte in PRIMARY_BYTES]
+
 ERROR_KINDS = ["invalid 0", "invalid 1", "invalid 2", "invalid 3", "disparity", "disparity",
-               "comma", "control", "offset", "offset"] + ["seventh %d" % index for index in range(6)]
+               "comma", "control", "offset", "offset"]
+ERROR_KINDS += ["seventh %d" % index for index in range(len(SEVENTH_FORMS))]
 
 
 # 9. code errors and alignment
@@ -737,6 +742,8 @@ def case_errors():
         edge = case.lane_edge_for_cycle(lane, start)
         end = case.lane_edge(lane, case.cycle_time(cycles - 150))
         disturb = [edge + 60 + 40 * index for index in range(len(ERROR_KINDS))]
+        if disturb[-1] + 40 > end:
+            raise SystemExit("errors: the disturbances of lane %d do not fit" % lane)
         shift = (5 * lane) % len(ERROR_KINDS)
         kinds = ERROR_KINDS[shift:] + ERROR_KINDS[:shift]
         bit_offset = case.config.bit_offset[lane]
@@ -776,25 +783,28 @@ def case_errors():
                 bit_offset = (bit_offset + 1 + case.random.randrange(9)) % 10
                 case.bit_offset(lane, edge + 10, bit_offset)
             else:
-                # D.x.7 sent with A7 where P7 is needed and the reverse, at either disparity
-                step = int(kind[-1])
-                alternate = step % 2 == 0
+                # D.x.7 with A7 where P7 is needed and the reverse
+                byte, needed = SEVENTH_FORMS[int(kind.split()[1])]
+                wrong = seventh_swapped(byte, needed)
+                after = model.disparity_after(wrong, needed)
                 while True:
                     disparity = case.disparity(lane, edge)
                     codes = []
                     for control, value in prefix:
                         code, disparity = model.encode(value, control, disparity)
                         codes.append(code)
-                    group = ALTERNATE_BYTES if alternate == (disparity == 0) else PRIMARY_BYTES
-                    wrong = seventh_swapped(group[(step // 2 + lane) % 3], disparity)
-                    after = model.disparity_after(wrong, disparity)
-                    codes += [wrong, model.encode((word >> 24) & 0xFF, 0, after)[0]]
-                    if not false_comma(codes):
+                    if disparity == needed and not false_comma(codes + [wrong]):
                         break
-                    # move the hit one crossing back, since its first byte is the crossing
                     prefix = [data_byte(case), data_byte(case)]
-                    word = model.hit_word((word >> 20) - 1, channel, amplitude)
-                case.characters(lane, edge, prefix + [("raw", wrong, True)] + hit_bytes(word))
+
+                # Send a comma ahead of the hit when its first byte (the crossing) would
+                # form a false comma with the D.x.7 character.
+                characters = prefix + [("raw", wrong, True)]
+                if false_comma([wrong, model.encode(word >> 24, 0, after)[0]]):
+                    characters.append((1, model.K28_5))
+                    if false_comma([wrong, model.encode(model.K28_5, 1, after)[0]]):
+                        raise SystemExit("errors: D.x.7 of lane %d makes a false comma" % lane)
+                case.characters(lane, edge, characters + hit_bytes(word))
     at = case.cycle_time(cycles - 120)
     for lane in range(LANES):
         for field in (LANE_STATUS, LANE_CODE_ERRORS, LANE_DISPARITY_ERRORS, LANE_ALIGN_LOSSES, LANE_DROPS):
