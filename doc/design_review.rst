@@ -28,7 +28,7 @@ passes.
        for exactly that crossing. No descriptor goes through the ring.
      - bench ``consecutive``, and the truncation flags of ``workload``
        against the model
-     - open
+     - pass: ``consecutive`` and ``workload`` flags equal the model (commit ``058c431``)
    * - R2
      - serious
      - A lone hit times out at 58 behind and its header is fetched back
@@ -40,7 +40,7 @@ passes.
        timing).
      - bench ``isolated`` (every lane, word parity, slot phase and counter
        phase, hits 57 and 58 behind)
-     - open
+     - pass: ``isolated`` (commit ``058c431``)
    * - R3
      - serious
      - Writing a disabled lane's offset is lost or hangs the handshake.
@@ -51,14 +51,14 @@ passes.
        domains. Lane registers, counters, writer, queue and pointers stay
        on ``rst_n``. A disabled lane closes its open packet.
      - bench ``lane_reset``
-     - open
+     - pass: ``lane_reset`` (commit ``058c431``)
    * - R4
      - serious at 20 lanes
      - Five macro rows need 2,383 um of a 2,140 um core height at 20 lanes.
      - The floorplan follows ``LANES``. The outline and channels are
        derived from the synthesized area before ``LANES`` is chosen.
      - floorplan run at the chosen ``LANES`` and the floorplan check in CI
-     - open
+     - pass at placement: 12 lanes in three rows, floorplan check in CI
    * - R5
      - minor
      - Returning consumed read pointers on one shared bus falls behind at
@@ -68,7 +68,7 @@ passes.
        Packet writer).
      - bench ``workload``: no drop other than by the window and order rules,
        checked against the model
-     - open
+     - pass: every SRAM write of ``workload`` equals the model, and no ring rule exists to drop a hit
    * - R6
      - minor
      - With 10 ns on the write-pointer Gray bus the hit latency is 12.06
@@ -76,7 +76,7 @@ passes.
      - The SDC holds the write-pointer buses to 6 ns, and the latency table
        counts it (11.73 cycles).
      - bench figure ``write_latency_max``, Gray-bus report after routing
-     - open
+     - bench part pass (11.25 cycles); Gray-bus report open until routing
    * - R7
      - minor
      - A late hit 58 to 63 behind was only counted, so the next header
@@ -84,7 +84,7 @@ passes.
      - Every drop of a crossing that has not closed sets that lane's flag
        bit for the crossing in its flag map, with or without a packet.
      - bench ``late``
-     - open
+     - pass: ``late`` (commit ``058c431``)
    * - R8
      - minor
      - ``addr1[8:7]`` of each SRAM sit on the south edge, inside the lane
@@ -92,20 +92,20 @@ passes.
      - The floorplan names those pins, and the read address is timed to
        both corners of the macro.
      - placement run: the lane-select path in the timing report
-     - open
+     - open: lane-select path not yet reported through ``addr1``
    * - R9
      - minor
      - The input clock mux makes rxclk insertion about 1.4 ns against the
        1.0 ns minimum input delay.
      - Delay on the data inputs where hold needs it.
      - hold at ``rxdata`` after the clock tree and after routing
-     - open
+     - open: no clock tree yet
    * - R10
      - minor
      - Edge channels of 30 um carry 85 to 94 wires, 97% of their tracks.
      - Channels are derived with the close wires counted (S6).
      - global-route overflow map of the first placed design
-     - open
+     - pass: no overflow at global route of placement 6 (its congestion picture in the run records)
    * - S1
      - serious
      - An overflowed packet's ring header is fetched before the writer has
@@ -115,7 +115,7 @@ passes.
        of its packet, after the close path has written it.
      - bench ``burst`` and ``consecutive``, whose lane headers the model
        checks word by word
-     - open
+     - pass: ``burst`` and ``consecutive``
    * - S2
      - serious
      - Lane 1 has packets in N and N+1. When N+1 closes the lane's oldest
@@ -126,7 +126,7 @@ passes.
        later crossing.
      - bench ``consecutive`` (lane 0 with 12 hits in N, lane 1 in N and
        N+1)
-     - open
+     - pass: ``consecutive``
    * - S3
      - serious
      - With one hit per lane in each of 20 crossings, four descriptors a
@@ -135,7 +135,7 @@ passes.
      - Thirty-two hit counts per lane in the writer, sized from the link
        rate, and no fetch.
      - bench ``burst``
-     - open
+     - pass: ``burst``, cells recounted (run record, First synthesis and lane count)
    * - S4
      - serious
      - The front ends are at crossing 2000 when ``rst_n`` ends, so every
@@ -143,7 +143,7 @@ passes.
      - ``LANE_SKEW`` shows each lane's distance from the counter, and
        ``XING_ADJ`` adds a correction while the block is quiet.
      - bench ``counter_align``
-     - open
+     - pass: ``counter_align``
    * - S5
      - serious
      - A late hit on a lane with no packet in its crossing has no carrier
@@ -151,12 +151,12 @@ passes.
      - The flag map in each writer (R7) sends the flag with the close
        information.
      - bench ``late``
-     - open
+     - pass: ``late`` and ``maps``
    * - S6
      - minor
      - Per-lane descriptor buses add about 480 wires to channels that hold
        about 1,073 tracks.
      - Close information is 7 wires per lane (packet, flag, five count
-       bits), 112 in all, and is counted in the channel budget.
+       bits), 84 in all at 12 lanes, and is counted in the channel budget.
      - global-route overflow map of the first placed design
-     - open
+     - pass: no overflow at global route of placement 6

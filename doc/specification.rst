@@ -593,6 +593,87 @@ quad 0 at the north, the even SRAM in the west column. The merger and framer
 sit east of the macro field beside the east pins, and the register bank at
 the north edge above the lane band.
 
-The outline, channels and pin order are derived in the floorplan scripts
-from the synthesized area, and their figures are recorded with the run that
-made them.
+The floorplan script derives every size from the synthesized netlist after
+scan replacement, so the figures below move a little with each netlist. They
+are those of the floorplan of placement runs 5 and 6 (commit ``058c431``
+and later), as the run records give them.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - standard cells after scan replacement
+     - from the netlist
+     - 515,896 um2
+   * - SRAMs
+     - 6 x 683.1 um x 416.54 um
+     - 1,707,228 um2
+   * - core area at 45% utilization
+     - (cells + SRAMs) / 0.45
+     - 4,940,276 um2
+   * - core height
+     - sqrt(area / 1.6), rounded up to 2.72 um rows
+     - 1,759.84 um
+   * - core width
+     - 1.6 x height, rounded up to 0.46 um sites
+     - 2,816.12 um
+   * - die
+     - core and a 10 um margin on every side
+     - 2,836.36 um x 1,781.60 um (5,053,259 um2)
+
+The macro rows take 3 x 416.54 = 1,249.62 um of the core height. The
+remaining 510.22 um is shared between the two inner channels and the two
+edge channels in the ratio 55 to 40, because an inner channel carries the
+buses of two rows and an edge channel those of one: 147.7 um inner and
+107.4 um at the edges, less up to 6.9 um where a macro's top edge is moved
+onto the 6.9 um grid that its pins need. The two SRAM columns are a whole
+number of met4 strap pitches apart (31 x 27.14 um), which leaves a column
+channel of 158.2 um, so every macro meets the core grid alike.
+
+.. list-table:: Wires across the macro field, per quad row
+   :header-rows: 1
+
+   * - bus
+     - wires
+     - where it runs
+   * - even SRAM write port (address, data, select)
+     - 42
+     - from the lane band to the west and south pins
+   * - odd SRAM write port
+     - 42
+     - in the channel below the row, past the even SRAM
+   * - even SRAM read data and address
+     - 42
+     - in the channel above the row, past the odd SRAM
+   * - odd SRAM read data and address
+     - 42
+     - from the north and east pins to the east band
+   * - close information (4 lanes x 7)
+     - 28
+     - from the lane band to the merger, in the channel above the row
+   * - crossing counter and slot phase
+     - 14
+     - from the counter to the lane band (once, in the north channel)
+
+An inner channel therefore carries about 42 + 42 + 28 = 112 wires past a
+macro, and the north channel about 70, against about 430 horizontal tracks
+on met1 and 215 on met3 in 147.7 um. Global routing of runs 5 and 6 found
+no overflow on any layer. The east band, 166.5 um wide, holds the merger,
+framer and output registers beside the east pins. The lane band, from the
+west edge to the macro field at x = 1,135.28 um, holds the lane receivers
+against the west pins, the lane cores and writers, and the register bank
+at its north end.
+
+Pins are placed by edge: the lane pins on the west edge in lane order from
+lane 0 at the north, each lane's ``rxclk`` in the middle of its ten
+``rxdata`` pins, the uplink on the east edge, the register port on the
+north edge, and ``clk_core``, ``rst_n`` and the scan pins on the south edge.
+Signals route on met1 to met4, and met5 carries the power grid, whose
+horizontal straps are the supply pins, fed at their west and east ends.
+
+``clk_core`` enters at the middle of the south edge and is distributed to
+the lane band, every SRAM clock pin and the east band. Each ``rxclk`` enters
+beside its lane's pins, so its tree spans only that lane's receiver and the
+write side of its buffer. The clock trees are built after placement.

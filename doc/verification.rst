@@ -47,7 +47,8 @@ Every file is read with ``$readmemh``. Unused fields are zero.
    * - 1
      - first rising edge of ``clk_core`` (ps)
    * - 2
-     - time at which ``rst_n`` first rises (ps). It is low from time 0.
+     - time at which ``rst_n`` first rises (ps). It falls at 1 ps, so
+       that every asynchronous reset sees an edge from any start state.
    * - 3
      - time at which the run ends (ps)
    * - 4 + 2l

@@ -145,7 +145,12 @@ soft_blockage $block $field_x0 $core_y0 $field_x1 $bottom
 for {set row 1} {$row < $macro_rows} {incr row} {
   soft_blockage $block $field_x0 [lindex $row_tops $row] $field_x1 [expr {[lindex $row_tops [expr {$row - 1}]] - $sram_height}]
 }
-soft_blockage $block [expr {$field_x0 + $sram_width}] $core_y0 [expr {$field_x1 - $sram_width}] $core_y1
+# The column channel lies between macros along its whole length, so a cell
+# legalized into it has no short way out. It gets a hard blockage, and its
+# few repeaters sit in the row channels instead.
+set column [odb::dbBlockage_create $block \
+  [expr {round(($field_x0 + $sram_width) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round(($field_x1 - $sram_width) * $dbu)}] [expr {round($core_y1 * $dbu)}]]
 
 # Place the pins by edge
 proc pin_row {pins layer edge start pitch} {
@@ -245,5 +250,19 @@ puts "floorplan: placed [llength [$block getBTerms]] pins"
 # macro edges.
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Remove the taps under the column channel's hard blockage, where no cell
+# can stand and the legality check would refuse them
+set column_box [$column getBBox]
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  lassign [$inst getLocation] x y
+  if {$x >= [$column_box xMin] && $x < [$column_box xMax] && $y >= [$column_box yMin] && $y < [$column_box yMax]} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "floorplan: removed $removed taps under the column channel"
 
 write_db $build_dir/3_floorplan.odb

@@ -88,24 +88,26 @@ proc check_constraints {} {
 }
 
 # Report the worst and total negative slack of each clock at the slow corner
+# Endpoints within 20 ns of failing, which is every timed endpoint, are
+# gathered by their capturing clock.
 proc report_clock_slack {stage} {
   global slow_corner
-  set failing {}
-  foreach end [find_timing_paths -corner $slow_corner -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0] {
+  set slacks {}
+  foreach end [find_timing_paths -corner $slow_corner -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 20.0] {
     set clock [$end target_clk]
     set name [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
-    dict lappend failing $name [$end slack]
+    dict lappend slacks $name [$end slack]
   }
   foreach clock [lsort -dictionary [concat [lmap clock [all_clocks] { get_name $clock }] unclocked]] {
-    set slacks [expr {[dict exists $failing $clock] ? [dict get $failing $clock] : {}}]
-    if {[llength $slacks]} {
-      set worst [tcl::mathfunc::min {*}$slacks]
-    } elseif {$clock eq "unclocked"} {
+    if {![dict exists $slacks $clock]} {
+      if {$clock ne "unclocked"} {
+        puts [format "$stage: %-10s WNS above 20 ns" $clock]
+      }
       continue
-    } else {
-      set worst [[lindex [find_timing_paths -to [get_clocks $clock] -corner $slow_corner -path_delay max] 0] slack]
     }
+    set values [dict get $slacks $clock]
+    set failing [lmap value $values { expr {$value < 0.0 ? $value : [continue]} }]
     puts [format "$stage: %-10s WNS %8.3f ns  TNS %10.3f ns  %d failing endpoints" $clock \
-      [sta::time_sta_ui $worst] [sta::time_sta_ui [tcl::mathop::+ 0.0 {*}$slacks]] [llength $slacks]]
+      [sta::time_sta_ui [tcl::mathfunc::min {*}$values]] [sta::time_sta_ui [tcl::mathop::+ 0.0 {*}$failing]] [llength $failing]]
   }
 }

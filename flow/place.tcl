@@ -71,12 +71,14 @@ proc move_out_of_channels {} {
           lappend exits [list $distance $new_x $new_y]
         }
       }
+      # A cell where the column channel meets a row channel may have no exit
+      # from one of the two blockages, so the other is tried
       if {[llength $exits]} {
         lassign [lindex [lsort -integer -index 0 $exits] 0] - new_x new_y
         $inst setLocation $new_x $new_y
         incr moved
+        break
       }
-      break
     }
   }
   return $moved
@@ -101,11 +103,26 @@ set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 
 # Legalize again where cells were pushed back into a channel
-set moved [move_out_of_channels]
-if {$moved} {
-  puts "place: moved $moved cells out of the channels after legalizing"
-  detailed_placement
+# Each legalization can push a few cells back, so the two steps repeat until
+# the channels stay clear.
+proc clear_channels {} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set moved [move_out_of_channels]
+    if {!$moved} break
+    puts "place: moved $moved cells out of the channels after legalizing, round $round"
+    detailed_placement
+  }
 }
+clear_channels
+
+# Repair again the nets of the moved cells, and the setup paths
+# A cell moved out of a channel can be left driving a long wire, so the
+# repair runs once more on the legal placement.
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $place_setup_margin -skip_pin_swap
+detailed_placement
+clear_channels
 optimize_mirroring
 check_placement -verbose
 puts "place: detailed placement is legal"

@@ -38,7 +38,7 @@ set synth_threads 4
 # derate and wire delay out of the logic's share.
 set abc_delay_ps 10000
 set synth_dont_use {
-  sky130_fd_sc_hd__probe_*
+  sky130_fd_sc_hd__probe*
   sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__sdf*
   sky130_fd_sc_hd__sedf*
@@ -111,10 +111,12 @@ set sram_grid_halo 2.0
 # The probe cells carry their output on met5 and the low-power cells need
 # supplies that this block does not have, so repair never uses them.
 set repair_dont_use {
-  sky130_fd_sc_hd__probe_*
+  sky130_fd_sc_hd__probe*
   sky130_fd_sc_hd__lpflow_*
 }
 set place_threads 8
+# Setup is repaired at placement with a margin for the clock tree and wires
+set place_setup_margin 0.3
 set place_density 0.55
 set place_pad 1
 set max_wire_length 800

@@ -141,6 +141,7 @@ foreach channel $channels {
     fail [format "the %s channel has no blockage at (%.1f, %.1f)" $name [um [lindex $gap 0]] [um [lindex $gap 1]]]
   }
   set logic 0
+  set examples {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     lassign [$inst getLocation] x y
@@ -149,10 +150,13 @@ foreach channel $channels {
     if {[string match {g_sram\[*} [plain [$inst getName]]]} continue
     if {![regexp {__(buf|clkbuf|inv|clkinv|tapvpwrvgnd|dlygate|clkdlybuf|conb)} [[$inst getMaster] getName]]} {
       incr logic
+      if {[llength $examples] < 5} {
+        lappend examples "[plain [$inst getName]] ([[$inst getMaster] getName])"
+      }
     }
   }
   if {$logic} {
-    fail "the $name channel holds $logic logic cells"
+    fail "the $name channel holds $logic logic cells: [join $examples {, }]"
   }
   puts [format "check_floorplan: %s channel %.1f um across" $name [um [expr {$name eq "column" ? $x1 - $x0 : $y1 - $y0}]]]
 }

@@ -7,15 +7,19 @@ read_db $build_dir/5_place.odb
 read_corners
 read_wire_model
 set picture_dir runs/pictures
-set picture_width 1400
+# About 1,000 pixels across the die
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1000.0}]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 
 # Save the placed layout
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
 gui::fit
-gui::save_image -width $picture_width $picture_dir/placement.png
+save_image -area $area -resolution $resolution $picture_dir/placement.png
 puts "pictures: wrote $picture_dir/placement.png"
 
 # Route globally again, since the router's grid is not kept in the database
@@ -26,6 +30,7 @@ global_route
 
 # Save the routing congestion map over the placement
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::save_image -width $picture_width $picture_dir/congestion.png
+gui::set_heatmap Routing rebuild
+save_image -area $area -resolution $resolution $picture_dir/congestion.png
 puts "pictures: wrote $picture_dir/congestion.png"
 exit

@@ -1,0 +1,83 @@
+Bhiwandi-ELC runs
+=================
+
+Every run below was made with ``make groute`` (or ``make place``) on the
+commit named, on 8 threads. Slack is the setup slack of ``clk_core`` at the
+slow corner (ss, 100 C, 1.60 V) with ideal clocks, 5% derates and the
+specification's uncertainties. Every ``rxclk`` had more than 12 ns to spare
+in every run. Hold is the worst hold slack over the corners, with ideal
+clocks, so it says little before the clock trees exist. No run has reached
+the clock tree, detailed routing or DRC yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2), utilization
+   * - placement 1
+     - ``0d9dc77``
+     - placement
+     - -7.995
+     - -5808.8
+     - not read
+     - not routed
+     - not run
+     - 2,325,525, 47%
+   * - placement 2
+     - ``a8c29ac``
+     - placement (global route stopped, GRT-0029)
+     - -0.200
+     - -0.200
+     - -0.251
+     - not routed
+     - not run
+     - 2,320,570, 47%
+   * - placement 3
+     - ``a8c29ac`` with the placement fixes of ``058c431``
+     - global route
+     - -0.579
+     - -1.716
+     - -0.237
+     - 0
+     - not run
+     - 47%
+   * - placement 4
+     - as 3, with the balanced CRC-16
+     - global route
+     - -1.038 (-1.318 at global route)
+     - -11.399 (-37.122)
+     - -0.213
+     - 0
+     - not run
+     - 47%
+   * - placement 5
+     - ``058c431``
+     - global route
+     - -0.517 (-1.021 at global route)
+     - -0.517 (-3.209)
+     - -0.224
+     - 0
+     - not run
+     - 46.9%
+   * - placement 6
+     - see placement record 2
+     - global route
+     - see placement record 2
+     - 
+     - 
+     - 
+     - not run
+     - 
+
+Records:
+
+- First synthesis and lane count (``sizing.rst``)
+- Placement 1: three long paths in the RTL (``place-1.rst``)
+- Placement 2 to 6: closing the trial netlist (``place-2.rst``)

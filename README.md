@@ -1,0 +1,80 @@
+# Bhiwandi-ELC
+
+Bhiwandi-ELC is a zero-suppressed e-link concentrator for a detector readout
+hub ASIC. It takes 8b/10b e-links from the hub's PHY, stores each lane's hits
+in SRAM rings sorted by bunch crossing, and sends one 64-bit event per
+non-empty crossing to the uplink serializer. It is one flat block,
+`elc_top`, in sky130hd at an 80.16 MHz core clock, built at `LANES = 12`
+(three quads and six `sky130_sram_2kbyte_1rw1r_32x512_8`), the lane count
+that the first synthesis chose (run record First synthesis and lane count).
+
+![Placement 6](runs/pictures/placement.png)
+
+The block is not signed off. The RTL, reference model, testbench,
+constraints and the flow through placement and global routing are in place.
+The clock trees, routing, GDS and the full sign-off run are not built yet.
+
+## Targets and results
+
+Figures come from commit `FIGURE_COMMIT` unless the row names another run.
+
+| target | bound | measured | run |
+|---|---|---|---|
+| uplink throughput at peak input | at least 4.87 Gb/s | 4.975 Gb/s | bench `workload` |
+| event header latency | at most 7 cycles | 5 cycles (fixed) | bench, every run |
+| hit write latency | at most 12 cycles | 11.25 cycles (simulation, no wire delay) | bench, every run |
+| truncation flags | equal to the reference model | equal in all 11 runs | bench |
+| mutants caught | 26 of 30 and 14 of 20 | every mutant drawn | `signoff --only mutants` |
+| `clk_core` setup at placement, slow corner | WNS above -0.62 ns (trial target) | PLACE_CORE | placement 6 |
+| `rxclk` setup at placement, slow corner | WNS above -0.78 ns (trial target) | PLACE_RX | placement 6 |
+| `clk_core` setup at global route | met at sign-off | GROUTE_CORE | placement 6 |
+| starting utilization | 45% | 44.9% at floorplan, 46.9% placed | placement 6 |
+| outline aspect, west-east to north-south | 1.6 | 1.6 (core 2,816.12 x 1,759.84 um) | placement 6 |
+| global-route overflow | none | 0 on every layer | placement 6 |
+| synthesized cells | 1.5 x 36,000 | 44,886 | `make synth` |
+| early sign-off (constraints, taps) | PARTIAL, no failure | EARLY | placement 6 |
+| insertion delay, skew, Gray buses, IR drop, DRC, LVS | specification | not run | open |
+
+## Closed and open
+
+Closed at this commit: the specification and interface documents, the
+design review table (each finding with its run), the reference model and
+its cases, the full RTL, the testbench with eleven runs against the model,
+mutation testing, the constraints of both modes, and the flow through
+placement and global routing with the floorplan check.
+
+Open: scan stitching and the scan shift simulation, clock trees, routing,
+ECO, GDS, the Gray-bus report, clock insertion and skew, power and IR drop,
+coverage, the four-state reset simulation, and every sign-off check that
+needs a routed database. Setup at global route misses by about 1 ns on
+`clk_core` (placement record 2). Design review items R6 (Gray-bus part), R8
+and R9 wait for those stages. The locked planned size of 72,000 cells is
+twice the specification's 36,000, so the sign-off configuration tightens
+the size bar to 54,000 cells (signoff/pending, row `locked-cells`).
+
+## Using the repository
+
+The tools that the project needs are on the machine: `signoff` (the
+sign-off command, which judges every result), Yosys with `read_slang`,
+OpenROAD, Verilator, Python 3 and make, with the sky130A PDK in
+`$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in `$FLOW_HOME`.
+
+| command | what it does |
+|---|---|
+| `make test` | the test command: model self-test, case check, `signoff --only lock,design,bench,mutants,goals`, the flow to placement, the floorplan check and its failing case, and `signoff --early` on the placed database |
+| `make synth`, `scan`, `floorplan`, `pdn`, `place`, `groute` | the flow, one checkpoint per stage in `build/flow`, each redone when its inputs' content changes |
+| `make pictures` | the placement and congestion pictures in `runs/pictures` |
+| `make count-lanes` | the synthesis at 12, 16 and 20 lanes |
+| `python3 tests/gen_cases.py` | rewrites the test cases from the reference model |
+
+`build` may be a link to a scratch folder. CI runs `.ci/run` on a clean
+clone.
+
+## Documents
+
+- `doc/specification.rst`: the design, units, pipeline and latency tables,
+  formats, clocks, modes, floorplan and their derived sizes
+- `doc/interface.rst`: ports, registers, colliding requests and resets
+- `doc/design_review.rst`: the review findings and the runs that cover them
+- `doc/verification.rst`: the case files and the testbench timing
+- `runs/index.rst`: the table of runs and their records
