@@ -76,8 +76,14 @@ $(FLOW)/6_groute.odb: $(FLOW)/groute.hash
 	$(call run_stage,groute,$(OPENROAD) flow/groute.tcl)
 
 # Layout pictures for the run records
+# The pictures are drawn at 2,000 pixels, where the cells show, and kept at
+# 1,000 with 64 colours (ImageMagick's convert).
 pictures: $(FLOW)/6_groute.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/pictures.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/pictures.tcl
+	mkdir -p runs/pictures
+	for picture in placement congestion; do \
+	  convert $(FLOW)/pictures/$$picture.png -resize 1000x -colors 64 runs/pictures/$$picture.png; \
+	done
 
 # Floorplan check
 check-floorplan: $(FLOW)/5_place.odb

@@ -251,8 +251,9 @@ puts "floorplan: placed [llength [$block getBTerms]] pins"
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Remove the taps under the column channel's hard blockage, where no cell
-# can stand and the legality check would refuse them
+# Cut the rows under the column channel's hard blockage
+# No cell can stand there, so the rows and their taps are removed, and the
+# tap rule then judges only rows that can hold cells.
 set column_box [$column getBBox]
 set removed 0
 foreach inst [$block getInsts] {
@@ -263,6 +264,30 @@ foreach inst [$block getInsts] {
     incr removed
   }
 }
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= [$column_box xMin] || [$box xMin] >= [$column_box xMax]} continue
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {([$column_box xMin] - $x0) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
+  }
+  set east_x [expr {$x0 + int(ceil(double([$column_box xMax] - $x0) / $site_width)) * $site_width}]
+  set east_sites [expr {($x1 - $east_x) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $site_width
+  }
+  incr cut
+}
+puts "floorplan: cut $cut rows under the column channel"
 puts "floorplan: removed $removed taps under the column channel"
 
 write_db $build_dir/3_floorplan.odb

@@ -4,7 +4,7 @@ Bhiwandi-ELC runs
 Every run below was made with ``make groute`` (or ``make place``) on the
 commit named, on 8 threads. Slack is the setup slack of ``clk_core`` at the
 slow corner (ss, 100 C, 1.60 V) with ideal clocks, 5% derates and the
-specification's uncertainties. Every ``rxclk`` had more than 12 ns to spare
+specification's uncertainties. Every ``rxclk`` had more than 6 ns to spare
 in every run. Hold is the worst hold slack over the corners, with ideal
 clocks, so it says little before the clock trees exist. No run has reached
 the clock tree, detailed routing or DRC yet.
@@ -67,17 +67,35 @@ the clock tree, detailed routing or DRC yet.
      - not run
      - 46.9%
    * - placement 6
-     - see placement record 2
-     - global route
-     - see placement record 2
-     - 
-     - 
-     - 
+     - as 5, hard column blockage
+     - placement
+     - -1.036
+     - -1.036
+     - not read
+     - not routed
      - not run
-     - 
+     - 47%
+   * - placement 7
+     - as 6, repair after the moves
+     - global route
+     - +0.721 (-0.046 at global route)
+     - 0 (-0.163)
+     - -0.201
+     - 0
+     - not run
+     - 47%
+   * - placement 8
+     - ``c735d7d``
+     - global route
+     - +0.448 (-0.445 at global route)
+     - 0 (-11.307)
+     - -0.214
+     - 0
+     - not run
+     - 2,316,868, 47%
 
 Records:
 
 - First synthesis and lane count (``sizing.rst``)
 - Placement 1: three long paths in the RTL (``place-1.rst``)
-- Placement 2 to 6: closing the trial netlist (``place-2.rst``)
+- Placements 2 to 8: closing the trial netlist (``place-2.rst``)

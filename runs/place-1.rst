@@ -4,8 +4,8 @@ Placement 1: three long paths in the RTL
 The first placement of the 12-lane netlist (RTL of commit ``0d9dc77``, the
 flow's floorplan, power grid, scan replacement and timing-driven placement)
 was timed at the slow corner with ideal clocks, 5% derates and the
-specification's uncertainties. ``clk_core`` failed badly, while every
-``rxclk`` had more than 12 ns to spare.
+specification's uncertainties. ``clk_core`` failed badly. The ``rxclk`` figures of this report (above
+12 ns) are not worst slacks, as the record of placements 2 to 8 explains.
 
 ::
 

@@ -58,9 +58,11 @@ the worst slack over every endpoint of each clock.
        exclusion pattern covered only ``probe_*``
    * - 8
      - every probe cell kept out of synthesis and repair
-     - RUN8_PLACE
-     - RUN8_GROUTE
-     - RUN8_PATH
+     - +0.448 ns
+     - -0.445 ns (66 endpoints)
+     - at placement the merger's lane-select loop into ``read_pointer``; at
+       global route the writer's packet map and queue count into the close
+       and start logic
 
 Run 4 shows that the balanced CRC-16 tree alone did not help: with the CRC
 path gone, the placement of that run put the lane writers further from the
@@ -77,8 +79,45 @@ whole length, so a cell in it had no short way out; from run 6 it is a hard
 blockage.
 
 Global routing of runs 3 to 8 found no overflow on any layer, with about
-18% of the routing resources used (runs/pictures/congestion.png).
+18% of the routing resources used (``pictures/congestion.png``, drawn from run 8).
 
 Not run: clock trees, detailed routing, DRC, and hold with real clocks. The
 SRAM paths rest on the macro's typical-only Liberty with a 10% derate, so
 their figures are estimates.
+
+Run 8 is the trial netlist of commit ``c735d7d``. Its figures at the slow
+corner:
+
+::
+
+   place: clk_core   WNS    0.448 ns  TNS      0.000 ns  0 failing endpoints
+   place: rxclk_0    WNS    7.015 ns  TNS      0.000 ns  0 failing endpoints
+   groute: clk_core   WNS   -0.445 ns  TNS    -11.307 ns  66 failing endpoints
+   Total          2025308        373791           18.46%             0 /  0 /  0
+
+.. list-table:: Run 8
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - synthesized cells
+     - 44,886
+   * - die, core
+     - 2,836.36 x 1,781.60 um, 2,816.12 x 1,759.84 um
+   * - utilization
+     - 44.9% at floorplan, 47% placed (2,316,868 um2 with the SRAMs)
+   * - ``clk_core`` setup WNS, placement / global route
+     - +0.448 ns / -0.445 ns
+   * - worst ``rxclk`` setup WNS, placement / global route
+     - +6.563 ns / +6.242 ns
+   * - hold, ideal clocks
+     - -0.214 ns; at ``rxdata`` +1.02 ns or more on every lane
+   * - global-route overflow
+     - 0 on every layer, 18.5% of the resources used
+   * - read address at ``addr1[8]`` of ``g_sram[4]`` (south edge)
+     - arrives at 2.66 ns, 9.34 ns of slack
+
+The lane-select loop (``u_merger.read_pointer``) is the worst ``clk_core``
+endpoint at placement, which is where design review R8 expected it. The
+read address fan-out to the south-edge ``addr1[8:7]`` pins has more than
+9 ns to spare.

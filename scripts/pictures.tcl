@@ -6,17 +6,19 @@ set_thread_count $groute_threads
 read_db $build_dir/5_place.odb
 read_corners
 read_wire_model
-set picture_dir runs/pictures
-# About 1,000 pixels across the die
+set picture_dir $build_dir/pictures
+file mkdir $picture_dir
+# About 2,000 pixels across the die, the least at which the cells are drawn
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1000.0}]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 2000.0}]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 
 # Save the placed layout
-gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::fit
 save_image -area $area -resolution $resolution $picture_dir/placement.png

@@ -8,7 +8,7 @@ non-empty crossing to the uplink serializer. It is one flat block,
 (three quads and six `sky130_sram_2kbyte_1rw1r_32x512_8`), the lane count
 that the first synthesis chose (run record First synthesis and lane count).
 
-![Placement 6](runs/pictures/placement.png)
+![Placement 8](runs/pictures/placement.png)
 
 The block is not signed off. The RTL, reference model, testbench,
 constraints and the flow through placement and global routing are in place.
@@ -16,7 +16,7 @@ The clock trees, routing, GDS and the full sign-off run are not built yet.
 
 ## Targets and results
 
-Figures come from commit `FIGURE_COMMIT` unless the row names another run.
+Figures come from commit `c735d7d`: the bench and mutation figures from `signoff run --only lock,design,bench,mutants,goals`, the layout figures from placement 8 (`make groute`, run records).
 
 | target | bound | measured | run |
 |---|---|---|---|
@@ -25,14 +25,14 @@ Figures come from commit `FIGURE_COMMIT` unless the row names another run.
 | hit write latency | at most 12 cycles | 11.25 cycles (simulation, no wire delay) | bench, every run |
 | truncation flags | equal to the reference model | equal in all 11 runs | bench |
 | mutants caught | 26 of 30 and 14 of 20 | every mutant drawn | `signoff --only mutants` |
-| `clk_core` setup at placement, slow corner | WNS above -0.62 ns (trial target) | PLACE_CORE | placement 6 |
-| `rxclk` setup at placement, slow corner | WNS above -0.78 ns (trial target) | PLACE_RX | placement 6 |
-| `clk_core` setup at global route | met at sign-off | GROUTE_CORE | placement 6 |
-| starting utilization | 45% | 44.9% at floorplan, 46.9% placed | placement 6 |
-| outline aspect, west-east to north-south | 1.6 | 1.6 (core 2,816.12 x 1,759.84 um) | placement 6 |
-| global-route overflow | none | 0 on every layer | placement 6 |
+| `clk_core` setup at placement, slow corner | WNS above -0.62 ns (trial target) | +0.448 ns (lane-select loop) | placement 8 |
+| `rxclk` setup at placement, slow corner | WNS above -0.78 ns (trial target) | +6.563 ns | placement 8 |
+| `clk_core` setup at global route | met at sign-off | -0.445 ns, 66 endpoints (writer close logic) | placement 8 |
+| starting utilization | 45% | 44.9% at floorplan, 47% placed | placement 8 |
+| outline aspect, west-east to north-south | 1.6 | 1.6 (core 2,816.12 x 1,759.84 um) | placement 8 |
+| global-route overflow | none | 0 on every layer | placement 8 |
 | synthesized cells | 1.5 x 36,000 | 44,886 | `make synth` |
-| early sign-off (constraints, taps) | PARTIAL, no failure | EARLY | placement 6 |
+| early sign-off (constraints, taps) | PARTIAL, no failure | PARTIAL, 5 of 5 checks pass | placement 8 |
 | insertion delay, skew, Gray buses, IR drop, DRC, LVS | specification | not run | open |
 
 ## Closed and open
@@ -46,8 +46,8 @@ placement and global routing with the floorplan check.
 Open: scan stitching and the scan shift simulation, clock trees, routing,
 ECO, GDS, the Gray-bus report, clock insertion and skew, power and IR drop,
 coverage, the four-state reset simulation, and every sign-off check that
-needs a routed database. Setup at global route misses by about 1 ns on
-`clk_core` (placement record 2). Design review items R6 (Gray-bus part), R8
+needs a routed database. Setup at global route misses by 0.445 ns on
+`clk_core` (placements record). Design review items R6 (Gray-bus part), R8
 and R9 wait for those stages. The locked planned size of 72,000 cells is
 twice the specification's 36,000, so the sign-off configuration tightens
 the size bar to 54,000 cells (signoff/pending, row `locked-cells`).
@@ -63,7 +63,7 @@ OpenROAD, Verilator, Python 3 and make, with the sky130A PDK in
 |---|---|
 | `make test` | the test command: model self-test, case check, `signoff --only lock,design,bench,mutants,goals`, the flow to placement, the floorplan check and its failing case, and `signoff --early` on the placed database |
 | `make synth`, `scan`, `floorplan`, `pdn`, `place`, `groute` | the flow, one checkpoint per stage in `build/flow`, each redone when its inputs' content changes |
-| `make pictures` | the placement and congestion pictures in `runs/pictures` |
+| `make pictures` | the placement and congestion pictures in `runs/pictures` (needs ImageMagick's `convert`) |
 | `make count-lanes` | the synthesis at 12, 16 and 20 lanes |
 | `python3 tests/gen_cases.py` | rewrites the test cases from the reference model |
 
