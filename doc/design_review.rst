@@ -92,7 +92,7 @@ passes.
      - The floorplan names those pins, and the read address is timed to
        both corners of the macro.
      - placement run: the lane-select path in the timing report
-     - pass at placement 8: the lane-select loop is the worst ``clk_core`` endpoint (+0.448 ns), and ``addr1[8]`` of ``g_sram[4]`` has 9.34 ns of slack
+     - pass at placement 9: the lane-select loop is the worst ``clk_core`` endpoint (+0.448 ns), and ``addr1[8]`` of ``g_sram[4]`` has 9.34 ns of slack
    * - R9
      - minor
      - The input clock mux makes rxclk insertion about 1.4 ns against the
@@ -105,7 +105,7 @@ passes.
      - Edge channels of 30 um carry 85 to 94 wires, 97% of their tracks.
      - Channels are derived with the close wires counted (S6).
      - global-route overflow map of the first placed design
-     - pass: no overflow at global route of placement 8 (its congestion picture in the run records)
+     - pass: no overflow at global route of placement 9 (the congestion picture in the run records)
    * - S1
      - serious
      - An overflowed packet's ring header is fetched before the writer has
@@ -159,4 +159,4 @@ passes.
      - Close information is 7 wires per lane (packet, flag, five count
        bits), 84 in all at 12 lanes, and is counted in the channel budget.
      - global-route overflow map of the first placed design
-     - pass: no overflow at global route of placement 8
+     - pass: no overflow at global route of placement 9

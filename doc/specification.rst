@@ -595,8 +595,8 @@ the north edge above the lane band.
 
 The floorplan script derives every size from the synthesized netlist after
 scan replacement, so the figures below move a little with each netlist. They
-are those of the floorplan of placement runs 5 to 8 (commits ``058c431``
-and ``c735d7d``), as the run records give them.
+are those of the floorplan of placement runs 5 to 9 (commits ``058c431``
+to ``dae924a``), as the run records give them.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -659,7 +659,7 @@ channel of 158.2 um, so every macro meets the core grid alike.
 
 An inner channel therefore carries about 42 + 42 + 28 = 112 wires past a
 macro, and the north channel about 70, against about 430 horizontal tracks
-on met1 and 215 on met3 in 147.7 um. Global routing of runs 5, 7 and 8 found
+on met1 and 215 on met3 in 147.7 um. Global routing of runs 5, 7, 8 and 9 found
 no overflow on any layer. The east band, 166.5 um wide, holds the merger,
 framer and output registers beside the east pins. The lane band, from the
 west edge to the macro field at x = 1,135.28 um, holds the lane receivers

@@ -189,7 +189,44 @@ Runs
 ----
 
 The testbench has at most twelve runs, chosen by ``+test=NAME``, and all of
-them together take less than 40 seconds in Verilator. The workload run
+them together take less than 40 seconds in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives
+   * - ``workload``
+     - every lane at full link rate with a spread of arrival delays, offsets
+       and thresholds, the sustained figures
+   * - ``isolated``
+     - a lone hit on every lane, word parity, slot phase and counter phase,
+       and hits 57 and 58 crossings behind
+   * - ``late``
+     - late hits 58 to 63 behind with and without a packet, closed and early
+       crossings, hits older than the open packet, deskew
+   * - ``consecutive``
+     - packets in consecutive crossings, a crossing that closes while a lane
+       still streams an older packet, a 30-hit packet beside packets in N and
+       N+3
+   * - ``burst``
+     - one hit per lane in each of 20 crossings, the 31-hit and 32-packet
+       limits
+   * - ``lane_reset``
+     - a disabled lane configured and enabled, disable in mid-traffic, a
+       stopped ``rxclk``, re-enable after a disable closed a packet
+   * - ``reset``
+     - ``rst_n`` pulses of 50 ns across a Gray pointer transfer, with lane
+       enables, and an access right after
+   * - ``registers``
+     - every register, reset values, counters and the colliding requests
+   * - ``errors``
+     - code and disparity errors, every wrong D.x.7 form, K characters in a
+       hit and alignment loss on every lane
+   * - ``counter_align``
+     - front ends at crossing 2000, ``LANE_SKEW`` and ``XING_ADJ``
+   * - ``maps``
+     - packet-map and flag-map positions on every lane The workload run
 prints ``FIGURE uplink_gbps``, ``FIGURE header_latency_max`` and
 ``FIGURE write_latency_max``. Every run prints one line for each event
 header with its crossing, close cycle and latency, and ends with

@@ -93,9 +93,18 @@ the clock tree, detailed routing or DRC yet.
      - 0
      - not run
      - 2,316,868, 47%
+   * - placement 9
+     - ``dae924a`` (a clean clone, by ``.ci/run`` and ``make groute``)
+     - global route
+     - +0.448 (-0.496 at global route)
+     - 0 (-12.104)
+     - -0.214
+     - 0
+     - not run
+     - 46.8%
 
 Records:
 
 - First synthesis and lane count (``sizing.rst``)
 - Placement 1: three long paths in the RTL (``place-1.rst``)
-- Placements 2 to 8: closing the trial netlist (``place-2.rst``)
+- Placements 2 to 9: closing the trial netlist (``place-2.rst``)

@@ -1,4 +1,4 @@
-Placements 2 to 8: closing the trial netlist
+Placements 2 to 9: closing the trial netlist
 ============================================
 
 After the RTL fixes of placement 1, each run found one cause, and each fix
@@ -62,7 +62,14 @@ the worst slack over every endpoint of each clock.
      - -0.445 ns (66 endpoints)
      - at placement the merger's lane-select loop into ``read_pointer``; at
        global route the writer's packet map and queue count into the close
-       and start logic
+       and start logic; the early sign-off run failed the tap rule, since
+       8% of the rows under the column channel had lost their taps
+   * - 9
+     - the rows under the column channel cut away (``dae924a``, a clean
+       clone, by ``.ci/run`` and ``make groute``)
+     - +0.448 ns
+     - -0.496 ns (63 endpoints)
+     - as run 8; the early sign-off run passes every check that it runs
 
 Run 4 shows that the balanced CRC-16 tree alone did not help: with the CRC
 path gone, the placement of that run put the lane writers further from the
@@ -78,24 +85,24 @@ left beside their macros. The column channel lies between macros along its
 whole length, so a cell in it had no short way out; from run 6 it is a hard
 blockage.
 
-Global routing of runs 3 to 8 found no overflow on any layer, with about
-18% of the routing resources used (``pictures/congestion.png``, drawn from run 8).
+Global routing of runs 3 to 9 found no overflow on any layer, with about
+18% of the routing resources used (``pictures/congestion.png``, drawn from run 8, whose placement slacks equal run 9).
 
 Not run: clock trees, detailed routing, DRC, and hold with real clocks. The
 SRAM paths rest on the macro's typical-only Liberty with a 10% derate, so
 their figures are estimates.
 
-Run 8 is the trial netlist of commit ``c735d7d``. Its figures at the slow
-corner:
+Run 9 is the trial netlist of commit ``dae924a``. It gave the same placement slacks as run 8,
+and its figures at the slow corner are:
 
 ::
 
    place: clk_core   WNS    0.448 ns  TNS      0.000 ns  0 failing endpoints
    place: rxclk_0    WNS    7.015 ns  TNS      0.000 ns  0 failing endpoints
-   groute: clk_core   WNS   -0.445 ns  TNS    -11.307 ns  66 failing endpoints
-   Total          2025308        373791           18.46%             0 /  0 /  0
+   groute: clk_core   WNS   -0.496 ns  TNS    -12.104 ns  63 failing endpoints
+   Total          2052235        374412           18.24%             0 /  0 /  0
 
-.. list-table:: Run 8
+.. list-table:: Run 9
    :header-rows: 1
 
    * - item
@@ -105,15 +112,15 @@ corner:
    * - die, core
      - 2,836.36 x 1,781.60 um, 2,816.12 x 1,759.84 um
    * - utilization
-     - 44.9% at floorplan, 47% placed (2,316,868 um2 with the SRAMs)
+     - 44.9% at floorplan, 46.8% placed
    * - ``clk_core`` setup WNS, placement / global route
-     - +0.448 ns / -0.445 ns
+     - +0.448 ns / -0.496 ns
    * - worst ``rxclk`` setup WNS, placement / global route
-     - +6.563 ns / +6.242 ns
+     - +6.563 ns / +6.256 ns
    * - hold, ideal clocks
      - -0.214 ns; at ``rxdata`` +1.02 ns or more on every lane
    * - global-route overflow
-     - 0 on every layer, 18.5% of the resources used
+     - 0 on every layer, 18.2% of the resources used
    * - read address at ``addr1[8]`` of ``g_sram[4]`` (south edge)
      - arrives at 2.66 ns, 9.34 ns of slack
 

@@ -16,7 +16,7 @@ The clock trees, routing, GDS and the full sign-off run are not built yet.
 
 ## Targets and results
 
-Figures come from commit `c735d7d`: the bench and mutation figures from `signoff run --only lock,design,bench,mutants,goals`, the layout figures from placement 8 (`make groute`, run records).
+Figures come from commit `dae924a`, from one run of `.ci/run` on a clean clone (892 s) followed by `make groute` in that clone, which the run records call placement 9. The pictures are of placement 8, whose placement figures are the same.
 
 | target | bound | measured | run |
 |---|---|---|---|
@@ -25,14 +25,14 @@ Figures come from commit `c735d7d`: the bench and mutation figures from `signoff
 | hit write latency | at most 12 cycles | 11.25 cycles (simulation, no wire delay) | bench, every run |
 | truncation flags | equal to the reference model | equal in all 11 runs | bench |
 | mutants caught | 26 of 30 and 14 of 20 | every mutant drawn | `signoff --only mutants` |
-| `clk_core` setup at placement, slow corner | WNS above -0.62 ns (trial target) | +0.448 ns (lane-select loop) | placement 8 |
-| `rxclk` setup at placement, slow corner | WNS above -0.78 ns (trial target) | +6.563 ns | placement 8 |
-| `clk_core` setup at global route | met at sign-off | -0.445 ns, 66 endpoints (writer close logic) | placement 8 |
-| starting utilization | 45% | 44.9% at floorplan, 47% placed | placement 8 |
-| outline aspect, west-east to north-south | 1.6 | 1.6 (core 2,816.12 x 1,759.84 um) | placement 8 |
-| global-route overflow | none | 0 on every layer | placement 8 |
+| `clk_core` setup at placement, slow corner | WNS above -0.62 ns (trial target) | +0.448 ns (lane-select loop) | placement 9 |
+| `rxclk` setup at placement, slow corner | WNS above -0.78 ns (trial target) | +6.563 ns | placement 9 |
+| `clk_core` setup at global route | met at sign-off | -0.496 ns, 63 endpoints (writer close logic) | placement 9 |
+| starting utilization | 45% | 44.9% at floorplan, 47% placed | placement 9 |
+| outline aspect, west-east to north-south | 1.6 | 1.6 (core 2,816.12 x 1,759.84 um) | placement 9 |
+| global-route overflow | none | 0 on every layer | placement 9 |
 | synthesized cells | 1.5 x 36,000 | 44,886 | `make synth` |
-| early sign-off (constraints, taps) | PARTIAL, no failure | PARTIAL, 5 of 5 checks pass | placement 8 |
+| early sign-off (constraints, taps) | PARTIAL, no failure | PARTIAL, 5 of 5 checks pass | placement 9 |
 | insertion delay, skew, Gray buses, IR drop, DRC, LVS | specification | not run | open |
 
 ## Closed and open
@@ -46,7 +46,7 @@ placement and global routing with the floorplan check.
 Open: scan stitching and the scan shift simulation, clock trees, routing,
 ECO, GDS, the Gray-bus report, clock insertion and skew, power and IR drop,
 coverage, the four-state reset simulation, and every sign-off check that
-needs a routed database. Setup at global route misses by 0.445 ns on
+needs a routed database. Setup at global route misses by 0.496 ns on
 `clk_core` (placements record). Design review items R6 (Gray-bus part), R8
 and R9 wait for those stages. The locked planned size of 72,000 cells is
 twice the specification's 36,000, so the sign-off configuration tightens
