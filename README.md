@@ -28,7 +28,7 @@ Figures come from commit `dae924a`, from one run of `.ci/run` on a clean clone (
 | `clk_core` setup at placement, slow corner | WNS above -0.62 ns (trial target) | +0.448 ns (lane-select loop) | placement 9 |
 | `rxclk` setup at placement, slow corner | WNS above -0.78 ns (trial target) | +6.563 ns | placement 9 |
 | `clk_core` setup at global route | met at sign-off | -0.496 ns, 63 endpoints (writer close logic) | placement 9 |
-| starting utilization | 45% | 44.9% at floorplan, 47% placed | placement 9 |
+| starting utilization | 45% | 44.9% at floorplan, 46.8% placed | placement 9 |
 | outline aspect, west-east to north-south | 1.6 | 1.6 (core 2,816.12 x 1,759.84 um) | placement 9 |
 | global-route overflow | none | 0 on every layer | placement 9 |
 | synthesized cells | 1.5 x 36,000 | 44,886 | `make synth` |
@@ -51,6 +51,15 @@ needs a routed database. Setup at global route misses by 0.496 ns on
 and R9 wait for those stages. The locked planned size of 72,000 cells is
 twice the specification's 36,000, so the sign-off configuration tightens
 the size bar to 54,000 cells (signoff/pending, row `locked-cells`).
+
+Known weaknesses: from a random RTL start state (Verilator's
+`+verilator+rand+reset+2`) the `registers`, `reset` and `lane_reset` runs
+fail, because flip-flops behind a disabled lane's gated clock never see an
+edge of their asynchronous reset and keep their random values; the sign-off
+bench starts from zeros and passes. The write latency figure has no wire
+delay, and the SRAM paths rest on a typical-only Liberty view, so their
+slacks are estimates. The 31-hit and 32-packet limits are exercised on
+three lanes only.
 
 ## Using the repository
 
