@@ -35,7 +35,7 @@
     {"port": "rxclk[9]", "period_ns": 15.593, "target_ns": 15.593},
     {"port": "rxclk[10]", "period_ns": 15.593, "target_ns": 15.593},
     {"port": "rxclk[11]", "period_ns": 15.593, "target_ns": 15.593},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {
     "port": "rst_n",
@@ -64,7 +64,8 @@
       "+test=registers",
       "+test=errors",
       "+test=counter_align",
-      "+test=maps"
+      "+test=maps",
+      "+test=scan_capture"
     ]
   },
   "spec": "doc/specification.rst",

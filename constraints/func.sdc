@@ -104,4 +104,21 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set_max_delay 12.475 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins "g_lane\[$lane\].u_lane.u_rx_reset_sync.stage*_q/RESET_B"]
   # Hold is meaningless between asynchronous clocks.
   set_false_path -hold -from [get_clocks clk_core] -to [get_pins "g_lane\[$lane\].u_lane.u_rx_reset_sync.stage*_q/RESET_B"]
+
+  # The core reset reaches each lane clock through its own synchronizer in
+  # the same way, so it gets the same bound.
+  set_max_delay 12.475 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins "g_lane\[$lane\].u_lane.u_rx_block_reset_sync.stage*_q/RESET_B"]
+  # Hold is meaningless between asynchronous clocks.
+  set_false_path -hold -from [get_clocks clk_core] -to [get_pins "g_lane\[$lane\].u_lane.u_rx_block_reset_sync.stage*_q/RESET_B"]
+}
+
+# Scan chains
+# A lockup latch joins two clock trees on a chain. In this mode scan_en is low,
+# so the flop after it ignores SCD, yet the path to that pin is still timed
+# between the two unrelated clocks. It gets one core period as its bound.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+  set_max_delay 12.475 -ignore_clock_latency -from $lockup_latches
+  # Hold is meaningless between asynchronous clocks.
+  set_false_path -hold -from $lockup_latches
 }

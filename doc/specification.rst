@@ -549,6 +549,15 @@ The receive path is the receiver and the buffer write side in ``rxclk``,
 and the buffer read side, the decoder and the assembly in ``clk_core``.
 Register bank, writer and merger state stay on ``rst_n`` alone.
 
+Each receive path clock gate opens one edge after its reset synchronizer
+releases, so no gated flip-flop sees a clock edge at the release. The gates
+are also open while the core reset is asserted. The rxclk gate takes that
+condition from a third reset synchronizer of the core reset in the lane's
+``rxclk`` domain (``u_rx_block_reset_sync``). In silicon the asserted reset
+clears the gated flip-flops by level. The open gate lets simulation clear them
+too, because an event-driven simulator sees no reset edge on a reset net that
+starts low.
+
 .. list-table:: Clock-domain crossings
    :header-rows: 1
 
@@ -567,6 +576,9 @@ Register bank, writer and merger state stay on ``rst_n`` alone.
    * - lane enable (each lane)
      - clk_core to rxclk
      - reset synchronizer, asynchronous assertion
+   * - core reset (each lane)
+     - clk_core to rxclk
+     - reset synchronizer, opens the lane's rxclk gate during reset
    * - alignment state (each lane)
      - rxclk to clk_core
      - two-flop synchronizer on a level

@@ -19,6 +19,13 @@ Each case gives its own first edges and periods in its configuration file,
 and a case may run a lane clock faster than specified to reach the limits of
 the packet writer.
 
+The ``scan_capture`` case runs with ``scan_mode`` at 1 and ``scan_en`` at 0.
+The testbench then puts the case's core clock, with a period of 40000 ps, on
+``scan_clk`` and holds ``clk_core`` and every ``rxclk`` low. The case gives
+every lane the scan clock's edges, so each lane's data change 2000 ps after a
+rising edge of ``scan_clk``, and every rule below that names ``clk_core``
+applies to ``scan_clk`` instead.
+
 Lane stimulus
 -------------
 
@@ -57,6 +64,8 @@ Every file is read with ``$readmemh``. Unused fields are zero.
      - first rising edge of ``rxclk[l]`` (ps)
    * - 44 + l
      - initial bit offset of lane l (0 to 9)
+   * - 64
+     - 1 for a scan capture case, else 0
 
 ``stim.hex`` holds one 128-bit command per line, in time order.
 
@@ -214,7 +223,9 @@ them together take less than 40 seconds in Verilator.
        limits
    * - ``lane_reset``
      - a disabled lane configured and enabled, disable in mid-traffic, a
-       stopped ``rxclk``, re-enable after a disable closed a packet
+       stopped ``rxclk``, re-enable after a disable closed a packet, and
+       every lane disabled and enabled once more after the traffic, with its
+       status and alignment losses read afterwards
    * - ``reset``
      - ``rst_n`` pulses of 50 ns across a Gray pointer transfer, with lane
        enables, and an access right after
@@ -226,8 +237,45 @@ them together take less than 40 seconds in Verilator.
    * - ``counter_align``
      - front ends at crossing 2000, ``LANE_SKEW`` and ``XING_ADJ``
    * - ``maps``
-     - packet-map and flag-map positions on every lane The workload run
-prints ``FIGURE uplink_gbps``, ``FIGURE header_latency_max`` and
-``FIGURE write_latency_max``. Every run prints one line for each event
-header with its crossing, close cycle and latency, and ends with
-``BENCH PASS`` or ``BENCH FAIL``.
+     - packet-map and flag-map positions on every lane
+   * - ``scan_capture``
+     - every clock taken from ``scan_clk``, every lane enabled and aligned,
+       ``l + 1`` invalid characters on lane ``l``, and the status and error
+       counters of every lane read
+
+The workload run prints ``FIGURE uplink_gbps``,
+``FIGURE header_latency_max`` and ``FIGURE write_latency_max``. Every run
+prints one line for each event header with its crossing, close cycle and
+latency, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Scan capture
+------------
+
+The model has no scan mode. It runs the ``scan_capture`` case as a
+functional case whose clocks all have the scan clock's edges, and the
+generator refuses the case unless the model gives the values that the case
+states for every lane ``l``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - value
+   * - ``LANE_STATUS``
+     - 1
+   * - ``LANE_CODE_ERRORS``
+     - ``l + 1``
+   * - ``LANE_DISPARITY_ERRORS``
+     - 0
+   * - ``LANE_ALIGN_LOSSES``
+     - 0
+
+A lane whose clock mux ignored ``scan_mode`` would see no clock edge at all
+and read 0 for its status and code errors. Each lane's disparity error
+counter is cleared before the invalid characters, because the lane can count
+one at its first comma, depending on that comma's form when the lane leaves
+reset. The invalid character is ``0101011111``, which leaves the running
+disparity positive both by its sub-blocks and by its count of ones, so the
+encoder and the decoder stay in step. The case sends no hit, because the
+specification gives the memories' behaviour in shift mode only. The uplink
+must therefore stay idle and no SRAM may be written.

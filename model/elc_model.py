@@ -9,6 +9,7 @@ import time
 
 LANES = 12
 CONFIG_LANES = 20
+CONFIG_LINES = 65
 RING_WORDS = 256
 QUEUE_LIMIT = 32
 PACKET_LIMIT = 31
@@ -232,8 +233,8 @@ def sram_location(lane, word_index):
 # Case files
 class Config:
     def __init__(self, values=None):
-        values = list(values or [0] * 64)
-        values += [0] * (64 - len(values))
+        values = list(values or [0] * CONFIG_LINES)
+        values += [0] * (CONFIG_LINES - len(values))
         self.core_period = values[0]
         self.core_first = values[1]
         self.reset_rise = values[2]
@@ -241,12 +242,16 @@ class Config:
         self.rx_period = [values[4 + 2 * lane] for lane in range(CONFIG_LANES)]
         self.rx_first = [values[5 + 2 * lane] for lane in range(CONFIG_LANES)]
         self.bit_offset = [values[44 + lane] for lane in range(CONFIG_LANES)]
+        # The model has no scan mode. It runs a scan capture case as a
+        # functional one whose clocks all have the scan clock's edges.
+        self.scan_capture = values[64]
 
     def values(self):
         values = [self.core_period, self.core_first, self.reset_rise, self.end_time]
         for lane in range(CONFIG_LANES):
             values += [self.rx_period[lane], self.rx_first[lane]]
         values += self.bit_offset
+        values.append(self.scan_capture)
         return values
 
 

@@ -40,9 +40,12 @@ module elc_lane #(
 );
 
   logic        lane_rst_n;
+  logic        rx_block_rst_n;
   logic        rx_rst_n;
+  logic        rx_clock_enable;
   logic        rx_clk;
   logic        receive_rst_n;
+  logic        receive_clock_enable;
   logic        receive_clk;
 
   logic        rx_write_request;
@@ -83,19 +86,33 @@ module elc_lane #(
     .rst_n       (receive_rst_n)
   );
 
-  // Gate both receive clocks with the synchronized reset. The gate opens one
-  // edge after the release, so no gated flop sees a clock edge at the
-  // release.
+  // Bring the block reset into the lane clock domain
+  elc_reset_sync u_rx_block_reset_sync (
+    .clk         (rxclk),
+    .async_rst_n (rst_n),
+    .scan_mode   (scan_mode),
+    .scan_rst_n  (rst_n),
+    .rst_n       (rx_block_rst_n)
+  );
+
+  // Gate both receive clocks with the synchronized lane reset. The gate opens
+  // one edge after the release, so no gated flop sees a clock edge at the
+  // release. The gates also stay open while the block reset is asserted,
+  // because a reset net that starts low in simulation has no falling edge,
+  // and only a clock edge then clears the gated flops.
+  assign rx_clock_enable = rx_rst_n | ~rx_block_rst_n;
+  assign receive_clock_enable = receive_rst_n | ~rst_n;
+
   elc_clock_gate u_rx_clock_gate (
     .clk       (rxclk),
-    .enable    (rx_rst_n),
+    .enable    (rx_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (rx_clk)
   );
 
   elc_clock_gate u_core_clock_gate (
     .clk       (clk_core),
-    .enable    (receive_rst_n),
+    .enable    (receive_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (receive_clk)
   );

@@ -37,7 +37,7 @@ module elc_merger #(
   // count word pairs, since every packet takes an even number of ring words.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      start_next[l] = slot_start[l] + (slot_packet[l] ? {3'd0, slot_count[l][4:1]} + 7'd1 : 7'd0);
+      start_next[l] = slot_start[l] + (slot_packet[l] ? 7'(slot_count[l] >> 1) + 7'd1 : 7'd0);
     end
   end
 
