@@ -11,16 +11,22 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export RTL_FILES
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/load.tcl flow/legalize.tcl
 
-.PHONY: synth scan floorplan pdn place groute pictures test count-lanes check-floorplan check-floorplan-fails FORCE
+.PHONY: synth scan floorplan pdn place stitch cts groute route eco final gds views signoff pictures test count-lanes check-floorplan check-floorplan-fails FORCE
 
 synth: $(FLOW)/synth.v
 scan: $(FLOW)/2_scan.odb
 floorplan: $(FLOW)/3_floorplan.odb
 pdn: $(FLOW)/4_pdn.odb
 place: $(FLOW)/5_place.odb
-groute: $(FLOW)/6_groute.odb
+stitch: $(FLOW)/6_stitch.odb
+cts: $(FLOW)/8_shift.odb
+groute: $(FLOW)/9_groute.odb
+route: $(FLOW)/10_route.odb
+eco: $(FLOW)/11_eco.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
 
 # Stage inputs, hashed by content
 # Each stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -41,7 +47,21 @@ $(FLOW)/pdn.hash: flow/pdn.tcl $(FLOW_SCRIPTS) $(FLOW)/3_floorplan.odb FORCE
 	$(stamp)
 $(FLOW)/place.hash: flow/place.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/4_pdn.odb FORCE
 	$(stamp)
-$(FLOW)/groute.hash: flow/groute.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/5_place.odb FORCE
+$(FLOW)/stitch.hash: flow/stitch.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/5_place.odb FORCE
+	$(stamp)
+$(FLOW)/cts.hash: flow/cts.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/6_stitch.odb FORCE
+	$(stamp)
+$(FLOW)/shift.hash: flow/shift.tcl $(FLOW_SCRIPTS) constraints/shift.sdc $(FLOW)/7_cts.odb FORCE
+	$(stamp)
+$(FLOW)/groute.hash: flow/groute.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/8_shift.odb FORCE
+	$(stamp)
+$(FLOW)/route.hash: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW)/9_groute.odb FORCE
+	$(stamp)
+$(FLOW)/eco.hash: flow/eco.tcl $(FLOW_SCRIPTS) constraints/func.sdc constraints/shift.sdc $(FLOW)/10_route.odb FORCE
+	$(stamp)
+$(FLOW)/final.hash: flow/final.tcl $(FLOW_SCRIPTS) $(FLOW)/11_eco.odb FORCE
+	$(stamp)
+$(FLOW)/gds.hash: flow/stream.py $(FLOW)/final.def $(FLOW)/sram/$(SRAM).lef FORCE
 	$(stamp)
 FORCE:
 
@@ -71,14 +91,40 @@ $(FLOW)/4_pdn.odb: $(FLOW)/pdn.hash
 	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
 $(FLOW)/5_place.odb: $(FLOW)/place.hash
 	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
-
-$(FLOW)/6_groute.odb: $(FLOW)/groute.hash
+$(FLOW)/6_stitch.odb: $(FLOW)/stitch.hash
+	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+$(FLOW)/7_cts.odb: $(FLOW)/cts.hash
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+$(FLOW)/8_shift.odb: $(FLOW)/shift.hash
+	$(call run_stage,shift,$(OPENROAD) flow/shift.tcl)
+$(FLOW)/9_groute.odb: $(FLOW)/groute.hash
 	$(call run_stage,groute,$(OPENROAD) flow/groute.tcl)
+$(FLOW)/10_route.odb: $(FLOW)/route.hash
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+$(FLOW)/11_eco.odb: $(FLOW)/eco.hash
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.hash
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+# GDS, streamed by KLayout from the final DEF with the kit's cell layouts
+# and the SRAM's, through a layer technology whose LEF paths are absolute
+$(FLOW)/final.gds: $(FLOW)/gds.hash
+	$(call run_stage,gds,klayout -zz -rd build_dir=$(FLOW) -rd pdk_root=$(PDK_ROOT) -rd flow_home=$(FLOW_HOME) -r flow/stream.py)
+
+# Hand-off views: GDS, abstract LEF, netlist, SPEF, constraints and a timing
+# model for each corner, in build/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views: $(FLOW)/final.gds $(FLOW)/final.odb
+	rm -rf build/views
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl || exit 1; \
+	done
+	cp $(FLOW)/final.gds build/views/elc_top.gds
 
 # Layout pictures for the run records
 # The pictures are drawn at 2,000 pixels, where the cells show, and kept at
 # 1,000 with 64 colours (ImageMagick's convert).
-pictures: $(FLOW)/6_groute.odb
+pictures: $(FLOW)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/pictures.tcl
 	mkdir -p runs/pictures
 	for picture in placement congestion; do \
@@ -86,28 +132,52 @@ pictures: $(FLOW)/6_groute.odb
 	done
 
 # Floorplan check
-check-floorplan: $(FLOW)/5_place.odb
-	CHECK_DB=$(FLOW)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_DB ?= $(FLOW)/6_stitch.odb
+check-floorplan: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Check that the floorplan check fails on a spoiled database
-check-floorplan-fails: $(FLOW)/5_place.odb
-	CHECK_DB=$(FLOW)/5_place.odb SPOILED_DB=$(FLOW)/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl
+check-floorplan-fails: $(FLOW)/6_stitch.odb
+	CHECK_DB=$(FLOW)/6_stitch.odb SPOILED_DB=$(FLOW)/spoiled.odb $(OPENROAD) scripts/spoil_floorplan.tcl
 	@if CHECK_DB=$(FLOW)/spoiled.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/logs/check_spoiled.log 2>&1; then \
 	  echo "check_floorplan passed a spoiled database"; exit 1; \
 	else \
 	  grep "^FAIL" $(FLOW)/logs/check_spoiled.log; echo "check_floorplan failed the spoiled database, as it must"; \
 	fi
 
+# Own checks of the timing reports and simulations
+include $(wildcard mk/*.mk)
+
 # Test command of the README, run by CI
-# The function checks run first, then the flow to placement with its checks,
-# then the early sign-off run on the placed database.
+# The function checks run first, then the flow to the stitched placement with
+# its checks, then the early sign-off run on that database.
 SIGNOFF_JOBS ?= 8
 test:
 	python3 tests/test_model.py
 	python3 tests/gen_cases.py --check
-	signoff run signoff/elc_top.toml --only lock,design,bench,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/test_function
+	signoff run signoff/elc_top.toml --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_JOBS) --out build/signoff/test_function
 	$(MAKE) check-floorplan check-floorplan-fails
-	signoff run signoff/elc_top.toml --early $(FLOW)/5_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/test_early
+	signoff run signoff/elc_top.toml --early $(FLOW)/6_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/test_early
+
+# Full sign-off
+# The layout is rebuilt from the committed files, the sign-off command runs
+# every check and records its figures, and then the project's own checks run.
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did.
+SIGNOFF_OUT := build/signoff/elc_top
+OWN_CHECKS := gray-report clock-report check-floorplan scan-sim reset-sim
+signoff: $(FLOW)/final.gds $(FLOW)/final.v
+	@mkdir -p build/logs
+	@failed=""; \
+	signoff run signoff/elc_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1 | tee build/logs/signoff_run.log; \
+	tail -1 build/logs/signoff_run.log | grep -q "^SIGNOFF PASS" || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(FLOW)/final.v CHECK_DB=$(FLOW)/final.odb 2>&1 | tee build/logs/$$check.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: not passed:$$failed"; exit 1; fi; \
+	echo "signoff: every check passed"
 
 # Sizing runs of the synthesis at each accepted lane count
 count-lanes: $(FLOW)/sram/$(SRAM)_TT_1p8V_25C.lib

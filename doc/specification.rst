@@ -688,4 +688,29 @@ horizontal straps are the supply pins, fed at their west and east ends.
 ``clk_core`` enters at the middle of the south edge and is distributed to
 the lane band, every SRAM clock pin and the east band. Each ``rxclk`` enters
 beside its lane's pins, so its tree spans only that lane's receiver and the
-write side of its buffer. The clock trees are built after placement.
+write side of its buffer.
+
+Clock trees and scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock mux is placed beside its clock pin, and every tree starts at its
+mux. The trees are built after scan stitching, with leaves of at most 30
+sinks within 80 um. The SRAM clock pins are kept out of the build and then
+given a leaf buffer each, beside the pin and fed from the net above the
+nearest register leaf, so each macro is clocked at the depth of its
+registers rather than on a tree of its own. The constraints are read again
+once the trees exist, so that the uplink budget counts from the mean clock
+arrival, and setup and hold are then repaired in functional mode and hold
+again in shift mode.
+
+The 8 scan chains are stitched from the placement. The flip-flops of each
+clock tree are ordered along vertical strips (40 um for a lane tree, 100 um
+for the core tree), the lane trees first from lane 11 to lane 0 and then the
+core tree, and the sequence is cut into 8 chains of equal length. Where a
+chain passes to another tree, a negative-level lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``) on the launching flop's clock holds the bit
+for half a scan period. No run of one tree ends on a synchronizer's first
+stage, and every chain ends on a flip-flop with a reset, so ``scan_out`` is
+known after reset in functional mode. Chain ``k`` runs from ``scan_in[k]``
+to ``scan_out[k]``. In shift mode the SRAMs are deselected and every reset
+synchronizer, its stages included, takes ``rst_n`` directly.

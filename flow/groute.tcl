@@ -1,12 +1,11 @@
 # Global route
 source flow/settings.tcl
 source flow/load.tcl
+source flow/legalize.tcl
 set_thread_count $groute_threads
 
-read_db $build_dir/5_place.odb
-read_corners
-read_wire_model
-read_constraints $sdc_func
+open_database $build_dir/8_shift.odb
+read_tree_constraints $sdc_func
 
 # Derate the routing resources per layer
 foreach {layer adjustment} $groute_adjustments {
@@ -14,12 +13,32 @@ foreach {layer adjustment} $groute_adjustments {
 }
 
 # Route and report congestion
-global_route -congestion_report_file $build_dir/6_groute_congestion.rpt -verbose
-write_db $build_dir/6_groute.odb
+global_route -congestion_report_file $build_dir/9_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_clock_slack groute-first
+report_worst_slack -min -digits 3
+
+# Repair timing on the global routes
+# The changed nets are routed again incrementally, so the congestion of the
+# final routes is the one reported.
+global_route -start_incremental
+repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+clear_channels
+global_route -end_incremental -congestion_report_file $build_dir/9_groute_congestion_repaired.rpt
+
+# Protect the gates from antenna charge
+# Each long net gets a diode where the ratio is within the margin of the
+# limit, since detailed routing can lengthen a net.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+write_db $build_dir/9_groute.odb
 
 # Report timing on the global routes at the slow corner
 estimate_parasitics -global_routing
 report_clock_slack groute
 report_tns -digits 3
 report_worst_slack -min -digits 3
-report_checks -path_delay max -corner $slow_corner -group_path_count 5 -digits 3 > $build_dir/6_groute_setup.rpt
+report_checks -path_delay max -corner $slow_corner -group_path_count 5 -digits 3 > $build_dir/9_groute_setup.rpt
+report_checks -path_delay min -corner $fast_corner -group_path_count 5 -digits 3 > $build_dir/9_groute_hold.rpt

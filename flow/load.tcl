@@ -16,6 +16,17 @@ proc read_corners {} {
     read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
     read_liberty -corner $corner $sram_lib
   }
+
+  # Keep the tools off cells that have no layout in the LEF
+  set missing {}
+  foreach cell [get_lib_cells */*] {
+    set name [get_name $cell]
+    if {[[ord::get_db] findMaster $name] eq "NULL" && $name ni $missing} {
+      lappend missing $name
+      set_dont_use $cell
+    }
+  }
+  puts "load: [llength $missing] Liberty cells without a LEF view are not used"
 }
 
 # Read the wire model
@@ -110,4 +121,54 @@ proc report_clock_slack {stage} {
     puts [format "$stage: %-10s WNS %8.3f ns  TNS %10.3f ns  %d failing endpoints" $clock \
       [sta::time_sta_ui [tcl::mathfunc::min {*}$values]] [sta::time_sta_ui [tcl::mathop::+ 0.0 {*}$failing]] [llength $failing]]
   }
+}
+
+# Find the clock port behind a clock net
+# The trace goes back through tree buffers, clock gates and the functional
+# input of each clock mux, so registers behind one port share one tree.
+proc clock_root {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "clock_root: clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *__sdlclkp_* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match *__mux2_* $master]} {
+      set net [[$inst findITerm A0] getNet]
+    } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "clock_root: clock net [$net getName] is driven by $master"
+    }
+  }
+}
+
+# Open a stage's database with every corner, the wire model and the cells
+# that repair may use
+proc open_database {path} {
+  global repair_dont_use
+  read_db $path
+  read_corners
+  read_wire_model
+  foreach pattern $repair_dont_use {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+# Read a mode's constraints on the built clock trees
+proc read_tree_constraints {sdc} {
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
 }

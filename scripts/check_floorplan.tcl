@@ -277,6 +277,116 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Check the scan chains
+# Each chain is traced from scan_in to scan_out through buffers, scan flops
+# and lockup latches. A lockup latch must stand wherever the chain moves to
+# another clock tree, and no run of one tree may end on a synchronizer's
+# first stage.
+source flow/load.tcl
+proc chain_next {net} {
+  # Follow buffers from a net to the scan pins and ports that it reaches
+  set reached {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend reached [list port [plain [$bterm getName]]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD"} {
+        lappend reached [list flop $inst]
+      } elseif {[string match *__dlxtn_* $master] && $pin eq "D"} {
+        lappend reached [list latch $inst]
+      } elseif {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $reached
+}
+proc first_stage {inst} {
+  regexp {sync[^.]*\.stage1_q} [plain [$inst getName]]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set chained {}
+set lengths {}
+for {set chain 0} {$chain < $scan_max_chains} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL"} {
+    fail "scan_in\[$chain\] is missing"
+    continue
+  }
+  set net [$scan_in getNet]
+  set previous ""
+  set previous_root ""
+  set latched 0
+  set length 0
+  set latches 0
+  while {1} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      fail "chain $chain breaks after [expr {$previous eq "" ? "scan_in" : [plain [$previous getName]]}]: [llength $next] scan loads"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends on $object"
+      }
+      if {$previous ne "" && [first_stage $previous]} {
+        fail "chain $chain ends on the synchronizer first stage [plain [$previous getName]]"
+      }
+      break
+    }
+    if {$kind eq "latch"} {
+      if {$previous ne "" && [first_stage $previous]} {
+        fail "chain $chain leaves a clock tree on the synchronizer first stage [plain [$previous getName]]"
+      }
+      set latched 1
+      incr latches
+      set net [[$object findITerm Q] getNet]
+      continue
+    }
+    if {[dict exists $chained $object]} {
+      fail "chain $chain passes [plain [$object getName]] twice or shares it"
+      break
+    }
+    dict set chained $object $chain
+    incr length
+    set root [clock_root [[$object findITerm CLK] getNet]]
+    if {$previous_root ne "" && $root ne $previous_root && !$latched} {
+      fail "chain $chain moves from $previous_root to $root at [plain [$object getName]] without a lockup latch"
+    }
+    set previous $object
+    set previous_root $root
+    set latched 0
+    set net [[$object findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      fail "chain $chain stops at [plain [$object getName]], whose Q is open"
+      break
+    }
+  }
+  lappend lengths $length
+  puts "check_floorplan: scan chain $chain has $length flops and $latches lockup latches"
+}
+if {[dict size $chained] != $scan_flops} {
+  fail "[expr {$scan_flops - [dict size $chained]}] of $scan_flops scan flops are on no chain"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > [tcl::mathfunc::max {*}$lengths] / 50} {
+  fail "scan chain lengths differ by more than 2%: $lengths"
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1

@@ -30,4 +30,9 @@ puts "spoil_floorplan: swapped rxclk\[0\] and rxclk\[1\]"
 odb::dbBlockage_destroy [lindex [$block getBlockages] 0]
 puts "spoil_floorplan: removed one channel blockage"
 
+# Break one scan chain
+set flop [$block findInst scan_lockup_0_0]
+[$flop findITerm D] disconnect
+puts "spoil_floorplan: cut the chain at scan_lockup_0_0"
+
 write_db $::env(SPOILED_DB)

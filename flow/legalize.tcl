@@ -1,0 +1,80 @@
+# Channel clearing
+
+# Move logic out of the channels
+# The global placer leaves some cells in the soft channel blockages, mostly
+# beside SRAM pins, and the legalizer ignores soft blockages. Each such cell
+# is moved to the nearest side of its channel that is neither a macro nor the
+# core edge. Repeaters that repair adds may stay.
+proc blocked_exit {macro_boxes x y width height} {
+  set core [[ord::get_db_block] getCoreArea]
+  if {$x < [$core xMin] || $y < [$core yMin] || $x + $width > [$core xMax] || $y + $height > [$core yMax]} {
+    return 1
+  }
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+proc move_out_of_channels {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDefUnits]}]
+  set halo [expr {round(($macro_halo + 1) * [$block getDefUnits])}]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
+    if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)_} $master]} continue
+    # Leave the SRAM wrappers' read registers beside their macro's pins
+    if {[string match {g_sram\[*} [string map {\\ {}} [$inst getName]]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} continue
+      set area [$blockage getBBox]
+      if {$x < [$area xMin] || $x > [$area xMax] || $y < [$area yMin] || $y > [$area yMax]} continue
+      set exits {}
+      foreach {distance new_x new_y} [list \
+        [expr {$x - [$area xMin]}] [expr {[$area xMin] - $margin - [$box getDX]}] [$box yMin] \
+        [expr {[$area xMax] - $x}] [expr {[$area xMax] + $margin}] [$box yMin] \
+        [expr {$y - [$area yMin]}] [$box xMin] [expr {[$area yMin] - $margin - [$box getDY]}] \
+        [expr {[$area yMax] - $y}] [$box xMin] [expr {[$area yMax] + $margin}]] {
+        if {![blocked_exit $macro_boxes $new_x $new_y [$box getDX] [$box getDY]]} {
+          lappend exits [list $distance $new_x $new_y]
+        }
+      }
+      # A cell where the column channel meets a row channel may have no exit
+      # from one of the two blockages, so the other is tried
+      if {[llength $exits]} {
+        lassign [lindex [lsort -integer -index 0 $exits] 0] - new_x new_y
+        $inst setLocation $new_x $new_y
+        incr moved
+        break
+      }
+    }
+  }
+  return $moved
+}
+
+# Legalize again where cells were pushed back into a channel
+# Each legalization can push a few cells back, so the two steps repeat until
+# the channels stay clear.
+proc clear_channels {} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set moved [move_out_of_channels]
+    if {!$moved} break
+    puts "legalize: moved $moved cells out of the channels after legalizing, round $round"
+    detailed_placement
+  }
+}

@@ -1,0 +1,25 @@
+# Detailed route
+source flow/settings.tcl
+source flow/load.tcl
+set_thread_count $route_threads
+
+read_db $build_dir/9_groute.odb
+read_corners
+read_wire_model
+if {![grt::have_routes]} {
+  error "route: the database holds no global routes"
+}
+
+# Route on met1 to met4
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $build_dir/10_route_drc.rpt -verbose 1
+
+# Repair the antennas that the detailed routes still break
+# Each round adds diodes and routes their nets again.
+for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/10_route_antenna.rpt]} {incr round} {
+  puts "route: antenna repair, round $round"
+  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc $build_dir/10_route_drc.rpt -verbose 1
+}
+write_db $build_dir/10_route.odb
