@@ -127,7 +127,7 @@ views: $(FLOW)/final.gds $(FLOW)/final.odb
 pictures: $(FLOW)/final.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/pictures.tcl
 	mkdir -p runs/pictures
-	for picture in placement congestion; do \
+	for picture in layout placement congestion; do \
 	  convert $(FLOW)/pictures/$$picture.png -resize 1000x -colors 64 runs/pictures/$$picture.png; \
 	done
 

@@ -279,3 +279,16 @@ disparity positive both by its sub-blocks and by its count of ones, so the
 encoder and the decoder stay in step. The case sends no hit, because the
 specification gives the memories' behaviour in shift mode only. The uplink
 must therefore stay idle and no SRAM may be written.
+
+Mutants
+-------
+
+``signoff run signoff/elc_top.toml --only mutants`` draws 30 mutants over
+all modules and 20 in control logic. On commit ``5a1ef96`` every control
+mutant was caught, and 29 of the 30 others. The survivor (mutant 10) holds
+``scan_mode`` at 0 on the stage reset mux of lane 11's
+``u_rx_block_reset_sync``. That mux then passes ``async_rst_n`` instead of
+``scan_rst_n``, but in scan mode both carry ``rst_n``, because the core
+reset that feeds ``async_rst_n`` is itself bypassed to ``rst_n``. No input
+sequence can tell the two apart, so no test can catch the mutant. The tool's
+proof did not settle it within its minute, so it is counted as a survivor.

@@ -8,6 +8,20 @@ open_database $build_dir/6_stitch.odb
 read_constraints $sdc_func
 set block [ord::get_db_block]
 
+# Tree settings
+# Leaves drive at most 30 sinks within 80 um, which keeps the core tree to
+# the fewest levels that the die's size allows. A run with tree buffers at
+# most 250 um apart and the clock muxes taken back to their pins after the
+# build, with buffered trunks, raised the core insertion delay from 6.3 to
+# 8.3 ns (placement estimate, slow corner), so neither is used.
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_mux sky130_fd_sc_hd__mux2_8
+set cts_gate sky130_fd_sc_hd__sdlclkp_4
+set cts_cluster_size 30
+set cts_cluster_diameter 80
+set cts_setup_margin 0.1
+
 # Strip the buffers that placement repair put on the clock nets
 # The tree builder would take each buffered net as a tree of its own and
 # leave the branches unbalanced. The search runs from the clock ports through
@@ -34,6 +48,21 @@ if {[llength $clock_buffers]} {
   remove_buffers {*}$clock_buffers
 }
 puts "cts: removed [llength $clock_buffers] buffers from the clock nets"
+
+# Put the clock muxes back beside their pins, at full strength
+# The clock muxes and gates come from the RTL at a small drive, and they
+# now drive the roots of the trees.
+place_clock_muxes
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match *clock_mux.u_mux $name]} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cts_mux] 0]
+  } elseif {[string match *clock_gate.u_gate $name]} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$cts_gate] 0]
+  }
+}
+detailed_placement
+puts "cts: clock muxes beside their pins, muxes and gates resized"
 
 # Detach the SRAM clock pins
 # Left on the tree, the macros would get a cluster of their own and be
@@ -75,7 +104,7 @@ proc root_net {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {__(clk)?buf_} [[[$driver getInst] getMaster] getName]]} {
       return [$net getName]
     }
     set net [[[$driver getInst] findITerm A] getNet]

@@ -24,11 +24,11 @@ if {$setup_slack < 0.0 || $hold_slack < 0.0} {
   detailed_placement
   clear_channels
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  detailed_route \
     -output_drc $build_dir/11_eco_drc.rpt -verbose 1
   if {[check_antennas -report_file $build_dir/11_eco_antenna.rpt]} {
     repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-    detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    detailed_route \
       -output_drc $build_dir/11_eco_drc.rpt -verbose 1
   }
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

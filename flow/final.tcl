@@ -8,6 +8,7 @@ read_db $build_dir/11_eco.odb
 # Fill the rows
 # Plain fill cells only: decap cells added after routing can break spacing
 # to the wires over them.
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

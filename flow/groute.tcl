@@ -21,6 +21,7 @@ report_worst_slack -min -digits 3
 # Repair timing on the global routes
 # The changed nets are routed again incrementally, so the congestion of the
 # final routes is the one reported.
+set groute_setup_margin 0.05
 global_route -start_incremental
 repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin

@@ -35,8 +35,10 @@ proc move_out_of_channels {} {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
     if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)_} $master]} continue
-    # Leave the SRAM wrappers' read registers beside their macro's pins
+    # Leave the SRAM wrappers' read registers beside their macro's pins, and
+    # the clock muxes beside their clock pins
     if {[string match {g_sram\[*} [string map {\\ {}} [$inst getName]]]} continue
+    if {[string match *clock_mux.u_mux [$inst getName]]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -76,5 +78,28 @@ proc clear_channels {} {
     if {!$moved} break
     puts "legalize: moved $moved cells out of the channels after legalizing, round $round"
     detailed_placement
+  }
+}
+
+# Put each clock mux beside its clock pin
+# The global placer draws a clock mux towards its thousands of sinks, which
+# leaves the clock port driving a wire across the die. Beside the pin, the
+# port net stays short and the tree starts at the mux.
+proc place_clock_muxes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set inset [expr {round(2 * [$block getDefUnits])}]
+  foreach port [get_ports {clk_core rxclk[*]}] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set pin [$bterm getBBox]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match *clock_mux.u_mux [$inst getName]]} continue
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $width - $inset)}]
+      set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $height - $inset)}]
+      $inst setLocation $x $y
+    }
   }
 }

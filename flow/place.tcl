@@ -14,25 +14,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 puts "place: global placement done"
 
 # Put each clock mux beside its clock pin
-# The global placer draws a clock mux towards its thousands of sinks, which
-# leaves the clock port driving a wire across the die. Beside the pin, the
-# port net stays short and the tree starts at the mux.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set inset [expr {round(2 * [$block getDefUnits])}]
-foreach port [get_ports {clk_core rxclk[*]}] {
-  set bterm [$block findBTerm [get_full_name $port]]
-  set pin [$bterm getBBox]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![string match *clock_mux.u_mux [$inst getName]]} continue
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $width - $inset)}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $height - $inset)}]
-    $inst setLocation $x $y
-  }
-}
+place_clock_muxes
 puts "place: clock muxes moved beside their pins"
 
 # Move logic out of the channels

@@ -11,7 +11,7 @@ if {![grt::have_routes]} {
 }
 
 # Route on met1 to met4
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+detailed_route \
   -output_drc $build_dir/10_route_drc.rpt -verbose 1
 
 # Repair the antennas that the detailed routes still break
@@ -19,7 +19,7 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/10_route_antenna.rpt]} {incr round} {
   puts "route: antenna repair, round $round"
   repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  detailed_route \
     -output_drc $build_dir/10_route_drc.rpt -verbose 1
 }
 write_db $build_dir/10_route.odb

@@ -130,26 +130,11 @@ set groute_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 # Scan stitching
 set port_buffer sky130_fd_sc_hd__buf_4
 
-# Clock tree
-# Leaves drive at most 30 sinks within 80 um, which keeps the core tree to
-# the fewest levels that the die's size allows. The SRAM clock pins are left
-# out of the build and joined to the nearest register leaf afterwards, so
-# the macros are clocked with their registers.
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_cluster_size 30
-set cts_cluster_diameter 80
+# Clock tree, repair and antennas
 set cts_threads 8
 set hold_margin 0.05
-set cts_setup_margin 0.1
-set groute_setup_margin 0.05
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 
 # Detailed route
 set route_threads 8
-set route_bottom_layer met1
-set route_top_layer met4
-
-# Fill
-set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

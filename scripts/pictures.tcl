@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/load.tcl
 set_thread_count $groute_threads
 
-read_db $build_dir/5_place.odb
+read_db $build_dir/final.odb
 read_corners
 read_wire_model
 set picture_dir $build_dir/pictures
@@ -13,14 +13,18 @@ set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[ord::dbu_to_microns [$die dx]] / 2000.0}]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 
-# Save the placed layout
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
+# Save the routed layout
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::fit
+save_image -area $area -resolution $resolution $picture_dir/layout.png
+puts "pictures: wrote $picture_dir/layout.png"
+
+# Save the placement alone
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
 save_image -area $area -resolution $resolution $picture_dir/placement.png
 puts "pictures: wrote $picture_dir/placement.png"
 
