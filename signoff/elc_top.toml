@@ -10,7 +10,7 @@ gds = "build/flow/final.gds"
 # Modes and their constraints
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -99,3 +99,16 @@ reason = "buffer entries, read only after the synchronized write pointer shows t
 [[timing.macro_pin]]
 name = ["g_sram[*].u_sram.u_macro/*"]
 reason = "the SRAM view's 0.04 ns input slew limit is below any driver of the kit"
+
+# Scan ports in shift mode, against the mean arrival of scan_clk. The
+# specification gives no scan budget, so the constraints' 16 ns of the 40 ns
+# scan period are stated here.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [2.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
