@@ -5,6 +5,19 @@ set_thread_count $route_threads
 
 read_db $build_dir/11_eco.odb
 
+# Rename each net that shares its name with a cell
+# The clock tree stage named the SRAM leaf buffers and their nets alike, and
+# Verilog readers refuse a netlist in which a wire and a cell share a name.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from their cells"
+
 # Fill the rows
 # Plain fill cells only: decap cells added after routing can break spacing
 # to the wires over them.
