@@ -31,5 +31,5 @@ if {![file exists $spef]} {
 }
 
 # Write the timing model of this corner
-write_timing_model -corner $corner $view_dir/${design}_$corner.lib
+write_timing_model $view_dir/${design}_$corner.lib
 puts "views: wrote ${design}_$corner.lib"
