@@ -6,8 +6,10 @@ commit named, on 8 threads. Slack is the setup slack of ``clk_core`` at the
 slow corner (ss, 100 C, 1.60 V) with ideal clocks, 5% derates and the
 specification's uncertainties. Every ``rxclk`` had more than 6 ns to spare
 in every run. Hold is the worst hold slack over the corners, with ideal
-clocks, so it says little before the clock trees exist. No run has reached
-the clock tree, detailed routing or DRC yet.
+clocks, so it says little before the clock trees exist. From layout 1 the
+clocks are propagated through the built trees. Sign-off run 1 gives the
+figures of ``signoff run``, with parasitics extracted by the sign-off
+command.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +105,29 @@ the clock tree, detailed routing or DRC yet.
      - not run
      - 46.8%
 
+   * - layouts 1 to 4
+     - ``2834daf`` to ``5a1ef96``
+     - global route (layout 3 also detailed route and GDS, as a trial)
+     - +0.013 to +0.200 after tree repair
+     - 0
+     - -0.350 (layout 3, routed, OpenRCX)
+     - 0
+     - not run (layout 3 trial: 883 m3.6, 3 npc.2)
+     - 47%
+   * - sign-off run 1
+     - ``dd7638c``
+     - GDS, full sign-off
+     - -0.396
+     - -1.666
+     - -0.200 (shift mode); functional +0.020
+     - 0
+     - 2 (npc.2)
+     - 614,494, 47.8%
+
 Records:
 
 - First synthesis and lane count (``sizing.rst``)
 - Placement 1: three long paths in the RTL (``place-1.rst``)
 - Placements 2 to 9: closing the trial netlist (``place-2.rst``)
+- Layouts 1 to 4: scan chains and clock trees (``layout-1.rst``)
+- Sign-off run 1: the first full pass (``signoff.rst``)

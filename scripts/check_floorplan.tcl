@@ -30,6 +30,8 @@ set used 0.0
 set srams {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Fill cells of the final layout take no placement space
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend srams $inst
@@ -143,11 +145,13 @@ foreach channel $channels {
   set logic 0
   set examples {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
     lassign [$inst getLocation] x y
     if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
-    # The SRAM wrappers' own registers belong beside the macro pins
+    # The SRAM wrappers' own registers belong beside the macro pins, and the
+    # clock muxes beside their clock pins or at their trees' roots
     if {[string match {g_sram\[*} [plain [$inst getName]]]} continue
+    if {[string match *clock_mux.u_mux [$inst getName]]} continue
     if {![regexp {__(buf|clkbuf|inv|clkinv|tapvpwrvgnd|dlygate|clkdlybuf|conb)} [[$inst getMaster] getName]]} {
       incr logic
       if {[llength $examples] < 5} {
@@ -290,7 +294,7 @@ proc chain_next {net} {
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend reached [list port [plain [$bterm getName]]]
       }
     }
