@@ -82,7 +82,7 @@ scan shift simulation has no delays, so the lockup latches' timing rests on
 the shift-mode timing, which misses hold. The hand-off timing models are
 written from the functional constraints with their driving cells. The
 clone of sign-off run 1 had no locked limits beside it, so its `lock` check
-was not applicable; `lock` passes in the working tree and in CI.
+was not applicable, as in any clone without them; `lock` passes in the working tree.
 
 ## RTL freeze
 
@@ -121,7 +121,8 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 | `python3 tests/gen_cases.py` | rewrites the test cases from the reference model |
 
 `build` may be a link to a scratch folder. CI runs `.ci/run` on a clean
-clone.
+clone; on commit `95f1d84` it passed in about 17 minutes with `CI=true` and
+an empty `HOME`.
 
 ## Documents
 
