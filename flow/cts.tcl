@@ -178,6 +178,11 @@ for {set region 0} {$region < $region_count} {incr region} {
 puts "cts: [llength $leaves] leaves in $region_count regions"
 
 # Place each lane gate at the centre of its registers and give it leaves
+# The gate drives one clkbuf_16 beside it, and that buffer drives the
+# gate's leaves. Driving its four to ten leaves over the lane itself, a
+# gate left its net with 0.5 to 0.87 ns of slew at ss and took 0.83 to
+# 1.07 ns, and its leaves another 0.5 to 0.65 ns, which made the gated
+# registers the latest sinks of the tree (sign-off run 2).
 set gated_leaves 0
 foreach gate $core_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -185,13 +190,14 @@ foreach gate $core_gates {
   lassign [free_location {*}[centre_of [lmap iterm $pins { iterm_location $iterm }]] \
     [[$gate getMaster] getWidth] [[$gate getMaster] getHeight]] x y
   $gate setLocation $x $y
-  set prefix "clkbuf_gated_[string map {\\ {} [ _ ] _ . _} [$gate getName]]"
-  foreach leaf [build_leaves $pins $prefix] {
-    [lindex $leaf 2] connect $gated_net
-    incr gated_leaves
-  }
+  set suffix [string map {\\ {} [ _ ] _ . _} [$gate getName]]
+  set leaves_of_gate [build_leaves $pins clkbuf_gated_$suffix]
+  set gate_driver [clock_buffer $tree_buffer clkbuf_gate_drive_$suffix [list [expr {$x + [[$gate getMaster] getWidth]}] $y]]
+  [$gate_driver findITerm A] connect $gated_net
+  drive_pins $gate_driver [lmap leaf $leaves_of_gate { lindex $leaf 2 }]
+  incr gated_leaves [llength $leaves_of_gate]
 }
-puts "cts: [llength $core_gates] lane gates with $gated_leaves leaves"
+puts "cts: [llength $core_gates] lane gates, each with a driver and $gated_leaves leaves in all"
 
 # Give each SRAM clock pin a leaf beside it
 # The leaf joins the register leaves under the taps, so the macro is
@@ -220,8 +226,8 @@ puts "cts: [llength $taps] taps"
 
 # Build the trunk over the taps and gates, up to a single root
 # The lane gates hang on the upper trunk, one level above the taps, because
-# a gate and its leaves take about as long as a lower trunk inverter, a tap
-# and a leaf, and the gates there see the clock's own phase after the root
+# a gate, its driver and its leaves take about as long as a lower trunk
+# inverter, a tap and a leaf, and the gates there see the clock's own phase after the root
 # and the upper trunk. The upper trunk groups its nodes by place alone, so
 # that the sparse east of the die gets branches of its own.
 set nodes [build_level $taps [lindex $level_fanouts 1] $trunk_wire clkinv_core_trunk_0 $trunk_inverter]
@@ -294,6 +300,10 @@ report_clock_slack cts-built
 # Balance the taps that reach their leaves early
 # Each tap whose leaves switch more than the spread below the latest leaf
 # at the slow corner gets delay buffers ahead of it, about 0.28 ns each.
+# An SRAM's leaf drives its one clock pin and is faster than the register
+# leaves under the same tap: it is judged by its own output and gets delay
+# buffers of its own. The SRAM clock pins were the earliest sinks of the
+# tree, 0.74 ns ahead of the latest, in sign-off run 2.
 set pad_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
 set pad_delay 0.28
 set allowed_spread 0.20
@@ -302,6 +312,10 @@ proc latest_leaf {tap} {
   set latest 0.0
   foreach iterm [[[output_iterm $tap] getNet] getITerms] {
     if {[$iterm isOutputSignal]} continue
+    if {[string match clkbuf_gate_drive_* [[$iterm getInst] getName]]} {
+      set latest [expr {max($latest, [latest_leaf [$iterm getInst]])}]
+      continue
+    }
     set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "X"}]]
     set found [arrivals $pin max rise]
     if {[dict exists $found clk_core $slow_corner]} {
@@ -310,15 +324,38 @@ proc latest_leaf {tap} {
   }
   return $latest
 }
-set branches [concat [lmap tap $taps { [lindex $tap 2] getInst }] $core_gates]
+proc own_arrival {leaf} {
+  global slow_corner
+  set found [arrivals [get_pins [string map {\\ {}} [$leaf getName]]/X] max rise]
+  expr {[dict exists $found clk_core $slow_corner] ? [dict get $found clk_core $slow_corner] : 0.0}
+}
+set sram_leaves {}
+foreach iterm $sram_pins {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      lappend sram_leaves [$driver getInst]
+    }
+  }
+}
+set branches [concat [lmap tap $taps { [lindex $tap 2] getInst }] $core_gates $sram_leaves]
 set latest [dict create]
 foreach branch $branches {
-  dict set latest [$branch getName] [latest_leaf $branch]
+  dict set latest [$branch getName] [expr {[string match clkbuf_sram_* [$branch getName]] ? [own_arrival $branch] : [latest_leaf $branch]}]
 }
 set target [expr {[tcl::mathfunc::max {*}[dict values $latest]] - $allowed_spread}]
 set padded 0
+set pads_of [dict create]
 foreach branch $branches {
   set count [expr {int(floor(($target - [dict get $latest [$branch getName]]) / $pad_delay + 0.5))}]
+  # An SRAM leaf's tap may have delay buffers already, which delay the leaf too
+  if {[string match clkbuf_sram_* [$branch getName]]} {
+    foreach iterm [[[$branch findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $pads_of [[$iterm getInst] getName]]} {
+        set count [expr {$count - [dict get $pads_of [[$iterm getInst] getName]]}]
+      }
+    }
+  }
+  dict set pads_of [$branch getName] [expr {max($count, 0)}]
   set input [expr {[$branch findITerm CLK] ne "NULL" && [$branch findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
   lassign [$branch getLocation] x y
   for {set pad 0} {$pad < $count} {incr pad} {
@@ -328,7 +365,7 @@ foreach branch $branches {
     incr padded
   }
 }
-puts [format "cts: %d delay buffers ahead of early taps and gates, latest leaf %.3f ns" $padded [expr {$target + $allowed_spread}]]
+puts [format "cts: %d delay buffers ahead of early taps, gates and SRAM leaves, latest leaf %.3f ns" $padded [expr {$target + $allowed_spread}]]
 detailed_placement
 estimate_parasitics -placement
 

@@ -28,6 +28,30 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
+
+# Drive the SRAM inputs with strong buffers
+# The SRAM views carry a small gate area on every input pin, so antenna
+# repair at routing loads a long net into an SRAM with up to 15 diodes,
+# which no repair before sign-off sees. Behind a buf_2 across the macro
+# field that gave 1.576 ns of slew at ss (sign-off run 2). Each buffer
+# weaker than buf_8 that drives an SRAM input therefore becomes a buf_8.
+set block [ord::get_db_block]
+set strong_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[$driver isOutputSignal] && [regexp {__buf_[124]$} $master]} {
+        replace_cell [get_cells [string map {\\ {}} [[$driver getInst] getName]]] $strong_buffer
+        incr upsized
+      }
+    }
+  }
+}
+puts "groute: $upsized buffers that drive SRAM inputs made buf_8"
 repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -global -left $place_pad -right $place_pad
@@ -40,6 +64,14 @@ global_route -end_incremental -congestion_report_file $build_dir/9_groute_conges
 # Each long net gets a diode where the ratio is within the margin of the
 # limit, since detailed routing can lengthen a net.
 repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+
+# Clear the channels again after the diodes
+# Placing the diodes moves their neighbours, and the legalizer ignores the
+# soft channel blockages: in sign-off run 2 it pushed one logic cell into
+# inner channel 1. The cells moved out are routed again.
+global_route -start_incremental
+clear_channels
+global_route -end_incremental -congestion_report_file $build_dir/9_groute_congestion_antenna.rpt
 check_placement -verbose
 write_db $build_dir/9_groute.odb
 
