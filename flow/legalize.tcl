@@ -4,7 +4,7 @@
 # The global placer leaves some cells in the soft channel blockages, mostly
 # beside SRAM pins, and the legalizer ignores soft blockages. Each such cell
 # is moved to the nearest side of its channel that is neither a macro nor the
-# core edge. Repeaters that repair adds may stay.
+# core edge. Repeaters that repair adds, and antenna diodes, may stay.
 proc blocked_exit {macro_boxes x y width height} {
   set core [[ord::get_db_block] getCoreArea]
   if {$x < [$core xMin] || $y < [$core yMin] || $x + $width > [$core xMax] || $y + $height > [$core yMax]} {
@@ -35,6 +35,8 @@ proc move_out_of_channels {} {
     set master [[$inst getMaster] getName]
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
     if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)_} $master]} continue
+    # Antenna diodes stay beside the pins that they protect
+    if {[string match *__diode_* $master]} continue
     # Leave the SRAM wrappers' read registers beside their macro's pins, and
     # the clock muxes beside their clock pins
     if {[string match {g_sram\[*} [string map {\\ {}} [$inst getName]]]} continue
