@@ -91,7 +91,7 @@ set leaf_size 26
 set leaf_wire 450
 set region_size 500
 set level_fanouts {8 5 4}
-set tap_wire 900
+set tap_wire 600
 set trunk_wire 1200
 
 # Group nodes under new buffers at their centres
@@ -366,6 +366,33 @@ foreach branch $branches {
   }
 }
 puts [format "cts: %d delay buffers ahead of early taps, gates and SRAM leaves, latest leaf %.3f ns" $padded [expr {$target + $allowed_spread}]]
+detailed_placement
+estimate_parasitics -placement
+
+# Balance the leaves that are still early
+# A tap's leaves differ by their loads and wires, and a leaf of a few pins
+# switched up to 0.5 ns ahead of the latest leaf on placement estimates
+# (clock tree 14). Each leaf more than half a delay buffer below the band
+# under the latest leaf gets delay buffers of its own.
+set leaf_arrival [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(core_leaf|gated|sram)_} [$inst getName]]} {
+    dict set leaf_arrival [$inst getName] [own_arrival $inst]
+  }
+}
+set target [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrival]] - $allowed_spread}]
+set leaf_padded 0
+dict for {name arrival} $leaf_arrival {
+  set count [expr {int(floor(($target - $arrival) / $pad_delay + 0.5))}]
+  lassign [[$block findInst $name] getLocation] x y
+  for {set pad 0} {$pad < $count} {incr pad} {
+    set pad_name "clkbuf_pad_[string map {\\ {} [ _ ] _ . _} $name]_$pad"
+    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [string map {\\ {}} $name]/A] \
+      -location [list [expr {$x / double($dbu) - 6.0 * ($pad + 1)}] [expr {$y / double($dbu)}]] -buffer_name $pad_name -net_name ${pad_name}_out
+    incr leaf_padded
+  }
+}
+puts [format "cts: %d delay buffers ahead of early leaves, latest leaf %.3f ns" $leaf_padded [expr {$target + $allowed_spread}]]
 detailed_placement
 estimate_parasitics -placement
 
