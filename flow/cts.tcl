@@ -374,6 +374,9 @@ estimate_parasitics -placement
 # switched up to 0.5 ns ahead of the latest leaf on placement estimates
 # (clock tree 14). Each leaf more than half a delay buffer below the band
 # under the latest leaf gets delay buffers of its own.
+# The arrivals are read from the timing graph, which the report brings up
+# to date after the new buffers.
+report_worst_slack -max -digits 3
 set leaf_arrival [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_(core_leaf|gated|sram)_} [$inst getName]]} {
