@@ -304,9 +304,21 @@ report_clock_slack cts-built
 # leaves under the same tap: it is judged by its own output and gets delay
 # buffers of its own. The SRAM clock pins were the earliest sinks of the
 # tree, 0.74 ns ahead of the latest, in sign-off run 2.
+#
+# The balance is judged on placement estimates with the clock wires taken as
+# met4. On the layout of sign-off run 2, the extracted arrival at the leaves
+# followed such estimates with a spread (standard deviation) of 0.053 ns,
+# against 0.089 ns with the met3 wires of the stock wire model, which makes
+# the long nets of the east branches too slow by up to 0.45 ns. The SRAM
+# leaves there came out 0.11 ns earlier against the register leaves than
+# the estimates said, so an SRAM leaf is judged 0.11 ns early.
 set pad_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
 set pad_delay 0.28
 set allowed_spread 0.20
+set sram_leaf_offset 0.11
+set_wire_rc -clock -layer met4
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
 proc latest_leaf {tap} {
   global slow_corner
   set latest 0.0
@@ -314,6 +326,10 @@ proc latest_leaf {tap} {
     if {[$iterm isOutputSignal]} continue
     if {[string match clkbuf_gate_drive_* [[$iterm getInst] getName]]} {
       set latest [expr {max($latest, [latest_leaf [$iterm getInst]])}]
+      continue
+    }
+    if {[string match clkbuf_sram_* [[$iterm getInst] getName]]} {
+      set latest [expr {max($latest, [own_arrival [$iterm getInst]])}]
       continue
     }
     set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "X"}]]
@@ -325,9 +341,13 @@ proc latest_leaf {tap} {
   return $latest
 }
 proc own_arrival {leaf} {
-  global slow_corner
+  global slow_corner sram_leaf_offset
   set found [arrivals [get_pins [string map {\\ {}} [$leaf getName]]/X] max rise]
-  expr {[dict exists $found clk_core $slow_corner] ? [dict get $found clk_core $slow_corner] : 0.0}
+  if {![dict exists $found clk_core $slow_corner]} {
+    error "cts: no clk_core arrival at [$leaf getName]"
+  }
+  set arrival [dict get $found clk_core $slow_corner]
+  expr {[string match clkbuf_sram_* [$leaf getName]] ? $arrival - $sram_leaf_offset : $arrival}
 }
 set sram_leaves {}
 foreach iterm $sram_pins {
@@ -397,6 +417,7 @@ dict for {name arrival} $leaf_arrival {
 }
 puts [format "cts: %d delay buffers ahead of early leaves, latest leaf %.3f ns" $leaf_padded [expr {$target + $allowed_spread}]]
 detailed_placement
+read_wire_model
 estimate_parasitics -placement
 
 # Repair slew and capacitance, then setup and hold at every corner
