@@ -392,8 +392,8 @@ estimate_parasitics -placement
 # Balance the leaves that are still early
 # A tap's leaves differ by their loads and wires, and a leaf of a few pins
 # switched up to 0.5 ns ahead of the latest leaf on placement estimates
-# (clock tree 14). Each leaf more than half a delay buffer below the band
-# under the latest leaf gets delay buffers of its own.
+# (clock tree 14). Each leaf more than half a delay buffer below a band of
+# 0.10 ns under the latest leaf gets delay buffers of its own.
 # The arrivals are read from the timing graph, which the report brings up
 # to date after the new buffers.
 report_worst_slack -max -digits 3
@@ -403,7 +403,8 @@ foreach inst [$block getInsts] {
     dict set leaf_arrival [$inst getName] [own_arrival $inst]
   }
 }
-set target [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrival]] - $allowed_spread}]
+set leaf_spread 0.10
+set target [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrival]] - $leaf_spread}]
 set leaf_padded 0
 dict for {name arrival} $leaf_arrival {
   set count [expr {int(floor(($target - $arrival) / $pad_delay + 0.5))}]
@@ -415,7 +416,7 @@ dict for {name arrival} $leaf_arrival {
     incr leaf_padded
   }
 }
-puts [format "cts: %d delay buffers ahead of early leaves, latest leaf %.3f ns" $leaf_padded [expr {$target + $allowed_spread}]]
+puts [format "cts: %d delay buffers ahead of early leaves, latest leaf %.3f ns" $leaf_padded [expr {$target + $leaf_spread}]]
 detailed_placement
 read_wire_model
 estimate_parasitics -placement
