@@ -393,31 +393,41 @@ estimate_parasitics -placement
 # A tap's leaves differ by their loads and wires, and a leaf of a few pins
 # switched up to 0.5 ns ahead of the latest leaf on placement estimates
 # (clock tree 14). Each leaf more than half a delay buffer below a band of
-# 0.10 ns under the latest leaf gets delay buffers of its own.
-# The arrivals are read from the timing graph, which the report brings up
-# to date after the new buffers.
-report_worst_slack -max -digits 3
-set leaf_arrival [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(core_leaf|gated|sram)_} [$inst getName]]} {
-    dict set leaf_arrival [$inst getName] [own_arrival $inst]
+# 0.10 ns under the latest leaf gets delay buffers of its own. A delay
+# buffer loads its tap less than the leaf that it replaces there, which
+# makes the leaf's neighbours earlier, so the leaves are read again and
+# balanced once more (clock tree 16). The arrivals are read from the timing
+# graph, which the report brings up to date after the new buffers.
+proc leaf_arrivals {} {
+  set found [dict create]
+  report_worst_slack -max -digits 3
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clkbuf_(core_leaf|gated|sram)_} [$inst getName]]} {
+      dict set found [$inst getName] [own_arrival $inst]
+    }
   }
+  return $found
 }
 set leaf_spread 0.10
+set leaf_arrival [leaf_arrivals]
 set target [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrival]] - $leaf_spread}]
-set leaf_padded 0
-dict for {name arrival} $leaf_arrival {
-  set count [expr {int(floor(($target - $arrival) / $pad_delay + 0.5))}]
-  lassign [[$block findInst $name] getLocation] x y
-  for {set pad 0} {$pad < $count} {incr pad} {
-    set pad_name "clkbuf_pad_[string map {\\ {} [ _ ] _ . _} $name]_$pad"
-    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [string map {\\ {}} $name]/A] \
-      -location [list [expr {$x / double($dbu) - 6.0 * ($pad + 1)}] [expr {$y / double($dbu)}]] -buffer_name $pad_name -net_name ${pad_name}_out
-    incr leaf_padded
+for {set round 1} {$round <= 2} {incr round} {
+  set leaf_padded 0
+  dict for {name arrival} $leaf_arrival {
+    set count [expr {int(floor(($target - $arrival) / $pad_delay + 0.5))}]
+    lassign [[$block findInst $name] getLocation] x y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      set pad_name "clkbuf_pad_[string map {\\ {} [ _ ] _ . _} $name]_${round}_$pad"
+      insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [string map {\\ {}} $name]/A] \
+        -location [list [expr {$x / double($dbu) - 6.0 * ($pad + $round)}] [expr {$y / double($dbu)}]] -buffer_name $pad_name -net_name ${pad_name}_out
+      incr leaf_padded
+    }
   }
+  puts [format "cts: round %d, %d delay buffers ahead of early leaves, latest leaf %.3f ns" $round $leaf_padded [expr {$target + $leaf_spread}]]
+  detailed_placement
+  estimate_parasitics -placement
+  set leaf_arrival [leaf_arrivals]
 }
-puts [format "cts: %d delay buffers ahead of early leaves, latest leaf %.3f ns" $leaf_padded [expr {$target + $leaf_spread}]]
-detailed_placement
 read_wire_model
 estimate_parasitics -placement
 
