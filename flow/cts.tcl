@@ -396,7 +396,7 @@ estimate_parasitics -placement
 # 0.10 ns under the latest leaf gets delay buffers of its own. A delay
 # buffer loads its tap less than the leaf that it replaces there, which
 # makes the leaf's neighbours earlier, so the leaves are read again and
-# balanced once more (clock tree 16). The arrivals are read from the timing
+# balanced once more (clock tree 18). The arrivals are read from the timing
 # graph, which the report brings up to date after the new buffers.
 proc leaf_arrivals {} {
   set found [dict create]

@@ -33,25 +33,60 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # The SRAM views carry a small gate area on every input pin, so antenna
 # repair at routing loads a long net into an SRAM with up to 15 diodes,
 # which no repair before sign-off sees. Behind a buf_2 across the macro
-# field that gave 1.576 ns of slew at ss (sign-off run 2). Each buffer
-# weaker than buf_8 that drives an SRAM input therefore becomes a buf_8.
+# field that gave 1.576 ns of slew at ss (sign-off run 2), and a register
+# driving 515 um straight into an SRAM gave 1.58 ns (clock tree 19). Each
+# buffer weaker than buf_8 that drives an SRAM input becomes a buf_8, and
+# any other driver of a net longer than 300 um into an SRAM gets a buf_8
+# beside it.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set strong_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
 set upsized 0
+set inserted 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-    foreach driver [[$iterm getNet] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
       set master [[[$driver getInst] getMaster] getName]
-      if {[$driver isOutputSignal] && [regexp {__buf_[124]$} $master]} {
+      set box [$net getTermBBox]
+      if {[regexp {__buf_[124]$} $master]} {
         replace_cell [get_cells [string map {\\ {}} [[$driver getInst] getName]]] $strong_buffer
         incr upsized
+      } elseif {![regexp {__buf_(8|12|16)$} $master] && [$box dx] + [$box dy] > 300 * $dbu} {
+        set loads [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] :
+          [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]} }]
+        lassign [[$driver getInst] getLocation] x y
+        insert_buffer -buffer_cell $strong_buffer -load_pins $loads \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]] \
+          -buffer_name sram_input_buffer -net_name sram_input_net
+        incr inserted
       }
     }
   }
 }
-puts "groute: $upsized buffers that drive SRAM inputs made buf_8"
+puts "groute: $upsized buffers that drive SRAM inputs made buf_8, $inserted buf_8 put beside other drivers"
+
+# Strengthen the weak repeaters on long nets
+# The repeaters that repair puts on long nets at placement are mostly buf_2,
+# which take 0.5 to 1.0 ns each at ss on 300 um and more: four of them cost
+# the path into quiet 3.0 ns (clock tree 19). Each buf_1 and buf_2 that
+# drives more than 250 um becomes a buf_4.
+set repeater [lindex [get_lib_cells */sky130_fd_sc_hd__buf_4] 0]
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![regexp {__buf_[12]$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > 250 * $dbu} {
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $repeater
+    incr strengthened
+  }
+}
+puts "groute: $strengthened repeaters on long nets made buf_4"
 repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -global -left $place_pad -right $place_pad
