@@ -167,3 +167,126 @@ this layout. The detailed router left all 12 of them open, the net from the
 core clock mux to the root among them, with min-area markers on met3 and
 met4 (sign-off run 2, first ECO). The clock tree stage no longer assigns
 the rule, and the ECO stage routes those nets again without it.
+
+Clock trees 14 to 19: gate drivers and leaf balance
+---------------------------------------------------
+
+Sign-off run 2 read the ``clk_core`` tree at 3.492 ns and 0.741 ns at ss
+on extracted parasitics. Its per-level report and a per-cell reading of
+the same database gave two causes:
+
+- Each lane gate (``sdlclkp_4``) drove its four to ten leaves over the
+  lane itself, with antenna diodes on some of those nets: 0.50 to 0.87 ns
+  of slew at its output, 0.83 to 1.07 ns through the gate and 0.50 to
+  0.65 ns through its leaves. The gated registers were the latest sinks
+  (``g_lane[4]`` at 3.492 ns).
+- The SRAM clock pins were the earliest sinks (2.751 ns). Against the
+  estimates on the global routes of the same run, the extracted SRAM
+  leaves came out 0.15 to 0.18 ns earlier, the branches of the east root
+  0.06 to 0.38 ns earlier, and the lane band 0.03 to 0.09 ns later.
+
+Read on the routed database of sign-off run 2, placement estimates with
+the clock wires taken as met4 followed the extracted leaf arrivals with a
+standard deviation of 0.053 ns, against 0.089 ns with the stock met3
+clock wires; the taps and gates, 0.070 ns against 0.126 ns. With met4
+wires the SRAM leaves came out 0.11 ns earlier against the register leaves
+than estimated.
+
+Each tree below was built on the stitched placement of commit ``cb97a8a``
+(unchanged since), 8 threads, and read at ss with
+``scripts/clock_levels.tcl`` on placement estimates (met3 clock wires,
+as in every earlier row). From tree 17 the balance itself is judged on
+met4 estimates, and the last column also gives the leaf outputs that the
+met4 estimates predict on extracted wires, by the offsets measured on
+sign-off run 2 (register leaves +0.301 ns, gated leaves +0.367 ns, SRAM
+leaves +0.194 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - change
+     - latest register (ns)
+     - mean (ns)
+     - earliest (ns)
+     - what the run showed
+   * - 14
+     - a ``clkbuf_16`` beside each lane gate drives its leaves; SRAM
+       leaves get delay buffers of their own
+     - 3.484
+     - 3.229
+     - 2.944
+     - gated leaves 3.119 to 3.371 ns, no longer the latest; a tap on
+       the north edge with three leaves 850 um apart the latest (its
+       leaves 3.48 ns); leaves of one to five pins up to 0.54 ns early
+   * - 15
+     - taps split where their net would pass 600 um; delay buffers ahead
+       of each early leaf
+     - not read
+     - not read
+     - not read
+     - latest leaf 3.281 ns; the leaf balance read no arrivals, because
+       the timing graph was not brought up to date after the new buffers
+   * - 16
+     - the timing graph brought up to date before the leaf balance
+     - 3.266
+     - 3.041
+     - 2.863
+     - 83 leaf delay buffers; the balance band of 0.20 ns and the 0.28 ns
+       buffer step leave 0.40 ns
+   * - 17
+     - balance judged on met4 clock wires, SRAM leaves judged 0.11 ns
+       early
+     - 3.284
+     - 2.934
+     - 2.740
+     - predicted on extracted wires: leaf outputs 2.668 to 3.060 ns
+       (0.392 ns)
+   * - 18
+     - leaves balanced to a band of 0.10 ns
+     - not read
+     - not read
+     - not read
+     - 197 leaf delay buffers; predicted 2.735 to 3.080 ns (0.345 ns).
+       A leaf's delay buffer loads its tap less than the leaf did, so
+       its neighbours came out earlier than read
+   * - 19
+     - leaves balanced in two rounds
+     - 3.284
+     - 3.009
+     - 2.867
+     - 197 and 23 leaf delay buffers; predicted 2.802 to 3.080 ns
+       (0.278 ns)
+
+Tree 19 was carried through detailed routing and the ECO stage (commit
+``895abf3`` for the tree, ``41f3afb`` to ``895abf3`` for the flow after
+it). On the extraction of the ECO stage's session of the routed database
+(``make clock-report`` with ``ODB=build/flow/10_route.odb`` and the ECO's
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - checkpoint
+     - ``clk_core`` at ss
+     - ``clk_core`` at ff
+     - every ``rxclk`` at ss
+   * - global route, estimated
+     - 3.203 ns, skew 0.516 ns
+     - 1.412 ns, skew 0.348 ns
+     - skew at most 0.100 ns
+   * - detailed route, extracted
+     - 3.275 ns, skew 0.517 ns
+     - 1.286 ns, skew 0.265 ns
+     - at most 2.514 ns, skew at most 0.081 ns
+
+The extracted leaf outputs ran from 2.756 to 3.274 ns. Against the met4
+estimates the register leaves came out 0.363 ns later on average (standard
+deviation 0.057 ns), the gated leaves 0.306 ns (0.024 ns) and the SRAM
+leaves 0.279 ns (0.112 ns). The latest sink is the clock pin of
+``g_sram[1]``, whose leaf came out 0.60 ns later than its estimate: its
+tap hangs on a lower trunk net of 1.2 mm and an east root net of 3.1 mm,
+the nets whose estimates err most. Without it the leaves span 0.40 ns. The
+earliest leaves are at the south-east taps and in the gated lanes 9 to 11.
+The skew meets its limit with 0.08 ns to spare; the balance is still an
+estimate, and the figures of the release run are those of sign-off.
