@@ -274,11 +274,11 @@ parasitics):
    * - global route, estimated
      - 3.203 ns, skew 0.516 ns
      - 1.412 ns, skew 0.348 ns
-     - skew at most 0.100 ns
+     - skew at most 0.109 ns
    * - detailed route, extracted
      - 3.275 ns, skew 0.517 ns
      - 1.286 ns, skew 0.265 ns
-     - at most 2.514 ns, skew at most 0.081 ns
+     - at most 2.514 ns, skew at most 0.096 ns
 
 The extracted leaf outputs ran from 2.756 to 3.274 ns. Against the met4
 estimates the register leaves came out 0.363 ns later on average (standard
