@@ -141,9 +141,10 @@ global_route -start_incremental
 if {$mode eq "func"} {
   # Repair judges slew and capacitance on its own view of the wires, which
   # found 23 slew misses where the extracted report of the same database
-  # had 199, and left 30 pins up to 5% over the limits (clock tree 19). It
-  # therefore repairs to 10% inside them.
-  repair_design -slew_margin 10 -cap_margin 10
+  # had 199, and left 30 pins up to 5% over the limits (clock tree 19).
+  # Repairing to 10% inside the limits rebuffered a reset net as well, and
+  # the detailed router then left 519 markers, so repair keeps the limits.
+  repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $hold_margin

@@ -1,5 +1,5 @@
-Clock trees 1 to 12: the core clock tree
-========================================
+Clock trees 1 to 19: the core clock tree
+=======================================
 
 Sign-off run 1 measured the ``clk_core`` tree at 7.061 ns of insertion and
 2.092 ns of skew at the slow corner, against 3.5 ns and 0.6 ns. Its clock
