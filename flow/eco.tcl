@@ -142,8 +142,9 @@ if {$mode eq "func"} {
   # Repair judges slew and capacitance on its own view of the wires, which
   # found 23 slew misses where the extracted report of the same database
   # had 199, and left 30 pins up to 5% over the limits (clock tree 19).
-  # Repairing to 10% inside the limits rebuffered a reset net as well, and
-  # the detailed router then left 519 markers, so repair keeps the limits.
+  # Repairing to 10% inside the limits also put buffers on the SRAM read
+  # data nets beside the macro pins, where the detailed router then left
+  # 453 shorts and 66 spacing markers, so repair keeps the limits.
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 }
