@@ -258,7 +258,32 @@ drive_pins $root [lmap node $west_nodes { lindex $node 2 }]
 set pins [list [$root findITerm A]]
 if {[llength $east_nodes]} {
   set east_root [clock_buffer $trunk_inverter clkinv_core_east [list [expr {$mux_x + round(20 * $dbu)}] $mux_y]]
-  drive_pins $east_root [lmap node $east_nodes { lindex $node 2 }]
+  # Repeat the east root's long branches
+  # The east root drove three branches 1.9 to 3.5 mm away on one net, whose
+  # far ends switched with 1.54 ns of slew at ss and 0.4 to 0.7 ns after
+  # the root (release candidate of commit 93a2fe0), and the east branches
+  # became the latest sinks. Each branch gets a clkbuf_16 repeater every
+  # 1,200 um of its distance from the root, placed along the straight line.
+  set east_pins {}
+  set repeaters 0
+  foreach node $east_nodes {
+    lassign $node node_x node_y pin
+    set distance [expr {abs($node_x - $mux_x) + abs($node_y - $mux_y)}]
+    set count [expr {int(floor($distance / (1200.0 * $dbu)))}]
+    set load $pin
+    for {set step $count} {$step >= 1} {incr step -1} {
+      set fraction [expr {double($step) / ($count + 1)}]
+      set repeater [clock_buffer $tree_buffer clkbuf_core_east_repeater_$repeaters \
+        [list [expr {round($mux_x + $fraction * ($node_x - $mux_x))}] [expr {round($mux_y + $fraction * ($node_y - $mux_y))}]]]
+      drive_pins $repeater [list $load]
+      set load [$repeater findITerm A]
+      lappend trunk $repeater
+      incr repeaters
+    }
+    lappend east_pins $load
+  }
+  drive_pins $east_root $east_pins
+  puts "cts: $repeaters repeaters on the east root's branches"
   lappend pins [$east_root findITerm A]
   lappend trunk $east_root
 }

@@ -10,6 +10,7 @@ proc level_of {name master} {
   if {[string match *u_core_clock_mux.u_mux $name]} { return 1_mux }
   if {$name eq "clkinv_core_root"} { return 2_root }
   if {$name eq "clkinv_core_east"} { return 2_east }
+  if {[string match clkbuf_core_east_repeater_* $name]} { return 2_east_repeater }
   if {[string match clkinv_core_trunk_1_* $name]} { return 3_trunk_1 }
   if {[string match clkinv_core_trunk_0_* $name]} { return 3_trunk_0 }
   if {[string match clkinv_core_tap_* $name]} { return 4_tap }
