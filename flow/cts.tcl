@@ -263,13 +263,15 @@ if {[llength $east_nodes]} {
   # far ends switched with 1.54 ns of slew at ss and 0.4 to 0.7 ns after
   # the root (release candidate of commit 93a2fe0), and the east branches
   # became the latest sinks. Each branch gets a clkbuf_16 repeater every
-  # 1,200 um of its distance from the root, placed along the straight line.
+  # 1,800 um of its distance from the root, placed along the straight line.
+  # A repeater every 1,200 um made the east 0.3 ns later on estimates, and
+  # the balance then took the whole tree that much later.
   set east_pins {}
   set repeaters 0
   foreach node $east_nodes {
     lassign $node node_x node_y pin
     set distance [expr {abs($node_x - $mux_x) + abs($node_y - $mux_y)}]
-    set count [expr {int(floor($distance / (1200.0 * $dbu)))}]
+    set count [expr {int(floor($distance / (1800.0 * $dbu)))}]
     set load $pin
     for {set step $count} {$step >= 1} {incr step -1} {
       set fraction [expr {double($step) / ($count + 1)}]
