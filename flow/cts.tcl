@@ -259,7 +259,7 @@ set pins [list [$root findITerm A]]
 if {[llength $east_nodes]} {
   set east_root [clock_buffer $trunk_inverter clkinv_core_east [list [expr {$mux_x + round(20 * $dbu)}] $mux_y]]
   # Repeat the east root's long branches
-  # The east root drove three branches 1.9 to 3.5 mm away on one net, whose
+  # The east root drove four branches 1.9 to 3.5 mm away on one net, whose
   # far ends switched with 1.54 ns of slew at ss and 0.4 to 0.7 ns after
   # the root (release candidate of commit 93a2fe0), and the east branches
   # became the latest sinks. Each branch gets a clkbuf_16 repeater every
