@@ -290,3 +290,44 @@ the nets whose estimates err most. Without it the leaves span 0.40 ns. The
 earliest leaves are at the south-east taps and in the gated lanes 9 to 11.
 The skew meets its limit with 0.08 ns to spare; the balance is still an
 estimate, and the figures of the release run are those of sign-off.
+
+Clock trees 20 and 21: repeaters on the east root
+-------------------------------------------------
+
+The first release candidate (commit ``93a2fe0``, clock tree 19's scripts
+on a placement of its own) read ``clk_core`` at 3.558 ns and 0.727 ns at
+ss on the ECO stage's extraction, with ``u_merger.framer.up_data[56]`` in
+the east the latest sink. The east root inverter drove four upper trunk
+inverters 1.9 to 3.5 mm away on one net: their inputs switched 0.4 to
+0.7 ns after the root with up to 1.54 ns of slew, which the met4 estimates
+of the balance did not show. Trees 20 and 21 put ``clkbuf_16`` repeaters on
+those branches. Both were built on the stitched placement of that
+candidate and read as trees 17 to 19; the prediction uses the offsets
+measured on the routed trial of tree 19 (register leaves +0.363 ns, gated
+leaves +0.306 ns, SRAM leaves +0.279 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - change
+     - latest register (ns)
+     - mean (ns)
+     - earliest (ns)
+     - what the run showed
+   * - 20
+     - a repeater every 1,200 um of each east branch (7 repeaters)
+     - not read
+     - not read
+     - not read
+     - east trunk inputs at 1.74 to 2.29 ns with 0.07 to 0.08 ns of slew
+       on met4 estimates; the latest leaf 0.30 ns later than without
+       repeaters, so the balance took the whole tree later: predicted
+       3.230 to 3.525 ns, over the 3.5 ns insertion limit
+   * - 21
+     - a repeater every 1,800 um (3 repeaters)
+     - 3.516
+     - 3.211
+     - 3.031
+     - predicted 3.024 to 3.325 ns (0.301 ns). Tree 21 is the tree of the
+       release run
