@@ -713,9 +713,16 @@ corner (sign-off run 1).
    * - root, east root
      - ``sky130_fd_sc_hd__clkinv_16``
      - the upper trunk of the lane band, and of the macro field and east band
+   * - east repeater
+     - ``sky130_fd_sc_hd__clkbuf_16``
+     - one for every 1,800 um of an east branch's distance from the root
    * - upper trunk
      - ``sky130_fd_sc_hd__clkinv_16``
      - up to 4 lower trunk inverters and lane core clock gates
+   * - lane core clock gate, gate driver
+     - ``sky130_fd_sc_hd__sdlclkp_4``, then a ``sky130_fd_sc_hd__clkbuf_16``
+       beside it
+     - the gate's leaves
    * - lower trunk
      - ``sky130_fd_sc_hd__clkinv_16``
      - up to 5 taps
@@ -729,20 +736,26 @@ corner (sign-off run 1).
 The registers are split into regions of about 500 and each region into
 leaf clusters, and every upper level groups the nodes below it into groups
 of nearly equal size around their centres, with a buffer at the centre.
-Groups whose net would be longer than 450 um (leaves), 900 um (taps) or
+Groups whose net would be longer than 450 um (leaves), 600 um (taps) or
 1,200 um (lower trunk) are split, so the sparse macro field and east band
 get lighter nets than the dense lane band. The four inverting levels
 cancel, so every register and gate sees the clock's own phase. Each lane
 core clock gate is placed at the centre of its registers, hangs on the upper
-trunk and drives leaves of its own, since the gate and its leaves take
-about as long as a lower trunk inverter, a tap and a leaf. Each SRAM clock
-pin has a leaf beside it, grouped under the taps with the register leaves,
-so each macro is clocked at the depth of its registers. The trunk is
+trunk and drives one ``clkbuf_16`` beside it, which drives the gate's
+leaves, since the gate, its driver and its leaves take about as long as a
+lower trunk inverter, a tap and a leaf. Each SRAM clock pin has a leaf
+beside it, grouped under the taps with the register leaves. The trunk is
 routed with the default rule, because the detailed router left every trunk
-net with a rule of twice the width and spacing open (sign-off run 2). After the
-tree is built, each tap or gate whose leaves switch more than 0.20 ns ahead
-of the latest leaf at the slow corner gets delay buffers
-(``sky130_fd_sc_hd__clkbuf_8``, about 0.28 ns each) ahead of it.
+net with a rule of twice the width and spacing open (sign-off run 2).
+
+After the tree is built it is balanced at the slow corner on placement
+estimates with the clock wires taken as met4, which followed the extracted
+arrivals more closely than the stock met3 wires (run record Clock trees 1
+to 21). Each tap, gate or SRAM leaf whose leaves switch more than 0.20 ns
+ahead of the latest leaf gets delay buffers (``sky130_fd_sc_hd__clkbuf_8``,
+about 0.28 ns each) ahead of it, an SRAM leaf being judged 0.11 ns early.
+Then, in two rounds, each leaf more than half a delay buffer below a band
+of 0.10 ns under the latest leaf gets delay buffers of its own.
 
 The constraints are read again once the trees exist, so that the uplink
 budget counts from the mean clock arrival, and setup and hold are then

@@ -1,4 +1,4 @@
-Clock trees 1 to 19: the core clock tree
+Clock trees 1 to 21: the core clock tree
 =======================================
 
 Sign-off run 1 measured the ``clk_core`` tree at 7.061 ns of insertion and

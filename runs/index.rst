@@ -159,6 +159,6 @@ Records:
 - Placements 2 to 9: closing the trial netlist (``place-2.rst``)
 - Layouts 1 to 4: scan chains and clock trees (``layout-1.rst``)
 - Sign-off run 1: the first full pass (``signoff.rst``)
-- Clock trees 1 to 19: the core clock tree (``clock-tree.rst``)
+- Clock trees 1 to 21: the core clock tree (``clock-tree.rst``)
 - ECO 1: repair on the routed database (``eco.rst``)
 - Sign-off run 2: the designed core clock tree (``signoff-2.rst``)
