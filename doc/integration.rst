@@ -9,9 +9,10 @@ clock, reset and scan pins on the south edge. This guide gives what you need
 to place, power, route and time it at the top. The function behind the pins
 is in the Bhiwandi-ELC specification and the Bhiwandi-ELC interface.
 
-The block is not signed off. Its open misses, the ``clk_core`` skew among
-them, are listed in the run record Sign-off run 2, so you time the top
-against the figures below and not against the specification's targets.
+The block is not signed off. Its open misses, the uplink output hold at
+the fast corner among them, are listed in the run record Release 1.0, so
+you time the top against the figures below and not against the
+specification's targets.
 
 Views
 -----
@@ -151,10 +152,9 @@ Every ``rxclk`` is asynchronous to ``clk_core`` and to every other
 between these clocks at the top. ``scan_clk`` replaces all 13 functional
 clocks in shift mode and runs alone. The insertion delay of each clock,
 from its pin to the block's registers, is in the table of figures, and
-``clocks.rpt`` gives it for every lane. Note that the ``clk_core``
-insertion delay is within the specification's 3.5 ns at the slow corner
-with almost no margin, and its skew misses the 0.6 ns, so the top must
-allow for the figures given there.
+``clocks.rpt`` gives it for every lane. The ``clk_core`` insertion delay
+and skew are within the specification's 3.5 ns and 0.6 ns at the slow
+corner, with 0.06 ns and 0.10 ns to spare.
 
 Port budgets
 ------------
@@ -209,6 +209,12 @@ block's pin. It therefore holds each budget less the arrival at the
 corner's reference register for an output, and plus that arrival for an
 input. The arrivals are in the table of figures, and each SDC names its own
 in its header. This is why there is one SDC for each corner.
+
+In release 1.0 the uplink outputs miss the serializer's 0.5 ns hold by up
+to 0.033 ns at the fast corner (25 of 66 outputs, release run); they meet
+it at ss and tt. Until a later release repairs it, clock the serializer at
+least 0.04 ns earlier than the reference arrival at ff, or add that much
+delay on the uplink wires at the top.
 
 Reset
 -----
@@ -272,10 +278,9 @@ Figures of this release
 -----------------------
 
 Every figure of this guide that comes from a run is in this table. The
-sign-off figures come from sign-off run 2 (run record Sign-off run 2). The
-view figures come from ``make views`` on the layout of sign-off run 1
-(commit ``dd7638c``), because the views have not yet been built from the
-layout of sign-off run 2.
+sign-off figures come from the release run, ``make signoff`` on a clean
+checkout of commit ``5cd7c6a`` (run record Release 1.0), and the view
+figures from ``make views`` on the layout of that run.
 
 .. list-table::
    :header-rows: 1
@@ -284,46 +289,49 @@ layout of sign-off run 2.
      - value
      - run
    * - static IR drop of the block, each rail
-     - 7.3 mV (0.41%), at 142.9 mW on the sustained workload
-     - sign-off run 2
+     - 7.6 mV (0.42%), at 147.7 mW on the sustained workload
+     - release run
    * - left for the top's grid, of the 3% limit
-     - 2.59% (46.7 mV)
-     - sign-off run 2
+     - 2.58% (46.4 mV)
+     - release run
    * - ``clk_core`` insertion delay and skew
-     - 3.492 ns and 0.741 ns at ss, 1.260 ns and 0.191 ns at ff
-     - clock report, sign-off run 2
+     - 3.442 ns and 0.500 ns at ss, 1.298 ns and 0.173 ns at ff
+     - clock report, release run
    * - ``rxclk`` insertion delay, lanes 0 to 11
-     - 2.082 to 2.514 ns at ss, 0.760 to 0.915 ns at ff, skew at most
-       0.097 ns
-     - clock report, sign-off run 2
+     - at most 2.514 ns at ss and 0.915 ns at ff, skew at most 0.095 ns
+     - clock report, release run
    * - ``clk_core`` arrival at the uplink reference register, late and early
-     - 5.768 and 5.215 ns at ss, 3.179 and 2.875 ns at tt, 2.055 and
-       1.859 ns at ff
+     - 3.283 and 2.969 ns at ss, 1.850 and 1.673 ns at tt, 1.238 and
+       1.120 ns at ff
      - views
    * - ``scan_clk`` arrival at the scan reference register, late and early
-     - 5.954 and 5.384 ns at ss, 3.292 and 2.978 ns at tt, 2.134 and
-       1.930 ns at ff
+     - 3.671 and 3.320 ns at ss, 2.055 and 1.859 ns at tt, 1.372 and
+       1.241 ns at ff
      - views
    * - worst setup slack, functional mode at ss
-     - +0.018 ns (paths through an SRAM are estimates)
-     - sign-off run 2
-   * - worst hold slack, both modes
-     - +0.019 ns
-     - sign-off run 2
+     - +0.055 ns (paths through an SRAM are estimates)
+     - release run
+   * - worst hold slack between registers, both modes
+     - +0.111 ns at ss, +0.203 ns at ff (functional); +0.156 ns (shift)
+     - release run
+   * - uplink output hold against the serializer's 0.5 ns
+     - -0.033 ns at ff on 25 of 66 outputs (worst ``up_data[52]``), met at
+       ss (+0.950 ns) and tt (+0.242 ns): open
+     - release run
    * - Gray buses, both corners
-     - spread at most 1.337 ns, write pointers at most 2.347 ns, read
-       pointers at most 2.438 ns
-     - Gray-bus report, sign-off run 2
+     - spread at most 1.399 ns, write pointers at most 2.340 ns, read
+       pointers at most 3.599 ns
+     - Gray-bus report, release run
    * - scan chains
      - 8 chains of 1,241 to 1,246 flip-flops, 15 lockup latches, every
        chain beginning and ending on the core tree
-     - scan shift simulation, sign-off run 2
+     - scan shift simulation, release run
    * - timing model against flat timing, ``rxdata``
-     - up to 0.27 ns better at ss, 0.14 ns at tt and 0.10 ns at ff, for
+     - up to 0.26 ns better at ss, 0.13 ns at tt and 0.09 ns at ff, for
        setup and hold
      - views
    * - timing model against flat timing, outputs
-     - within 0.06 ns
+     - within 0.001 ns
      - views
 
 Limits of the views
@@ -346,4 +354,4 @@ maximum delays. Take their budgets from the SDC.
 
 The views were loaded in KLayout, OpenROAD and OpenSTA. A route of the top
 to the LEF's pins and LVS of ``elc_top.pg.v`` against ``elc_top.gds`` were
-not run with the views. LVS and DRC pass on the layout of sign-off run 2.
+not run with the views. LVS and DRC pass on the layout of the release run.

@@ -329,5 +329,10 @@ leaves +0.306 ns, SRAM leaves +0.279 ns).
      - 3.516
      - 3.211
      - 3.031
-     - predicted 3.024 to 3.325 ns (0.301 ns). Tree 21 is the tree of the
-       release run
+     - predicted 3.024 to 3.325 ns (0.301 ns)
+
+The release run (run record Release 1.0) built tree 21's scripts on a
+placement of its own, which differed from the candidate's (its synthesized
+netlist had 45,078 cells against 45,074): 2 east repeaters and 489 delay
+buffers. On sign-off's extraction it read 3.442 ns and 0.500 ns at ss and
+1.298 ns and 0.173 ns at ff, within the limits.

@@ -151,6 +151,51 @@ command.
      - 0
      - 0
      - 609,312, 47.7%
+   * - clock trees 14 to 21
+     - ``cb97a8a`` placement (14 to 19), ``93a2fe0`` placement (20, 21)
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not run
+     - not read
+   * - routed trial 1 (tree 19)
+     - ``895abf3`` on the placement of ``cb97a8a``
+     - ECO (ECO stage's extraction)
+     - -0.003
+     - -0.003
+     - +0.051
+     - 0
+     - 0 router markers
+     - not read
+   * - routed trial 2 (tree 19)
+     - ``b86965c`` on the placement of ``cb97a8a``
+     - ECO (ECO stage's extraction)
+     - -3.314 (router markers left)
+     - -3.314
+     - +0.051
+     - 0
+     - 519 router markers
+     - not read
+   * - release candidate 1
+     - ``93a2fe0``
+     - GDS, full sign-off
+     - +0.078
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 637,187, 48.3%
+   * - release run (release 1.0)
+     - ``5cd7c6a``
+     - GDS, full sign-off
+     - +0.055
+     - 0
+     - -0.033 (uplink output hold, ff); registers +0.111
+     - 0
+     - 0
+     - 638,594, 48.3%
 
 Records:
 
@@ -162,3 +207,4 @@ Records:
 - Clock trees 1 to 21: the core clock tree (``clock-tree.rst``)
 - ECO 1: repair on the routed database (``eco.rst``)
 - Sign-off run 2: the designed core clock tree (``signoff-2.rst``)
+- Release 1.0: the release run, release candidate 1 and the routed trials of clock tree 19 (``release-1.rst``)
