@@ -76,7 +76,7 @@ passes.
      - The SDC holds the write-pointer buses to 6 ns, and the latency table
        counts it (11.73 cycles).
      - bench figure ``write_latency_max``, Gray-bus report after routing
-     - pass: bench 11.25 cycles; Gray-bus report of sign-off run 2, write pointers at most 2.347 ns against 6 ns, spread at most 1.337 ns
+     - pass: bench 11.25 cycles; Gray-bus report of the release run, write pointers at most 2.340 ns against 6 ns, spread at most 1.399 ns
    * - R7
      - minor
      - A late hit 58 to 63 behind was only counted, so the next header
@@ -92,20 +92,20 @@ passes.
      - The floorplan names those pins, and the read address is timed to
        both corners of the macro.
      - placement run: the lane-select path in the timing report
-     - pass at placement 9: the lane-select loop is the worst ``clk_core`` endpoint (+0.448 ns), and ``addr1[8]`` of ``g_sram[4]`` has 9.34 ns of slack. In sign-off run 2 setup is met at every corner (worst +0.018 ns), with the SRAM clock pins on leaves at the depth of their registers
+     - pass at placement 9: the lane-select loop is the worst ``clk_core`` endpoint (+0.448 ns), and ``addr1[8]`` of ``g_sram[4]`` has 9.34 ns of slack. In the release run setup is met at every corner (worst +0.055 ns), with the SRAM clock pins on leaves balanced with the register leaves
    * - R9
      - minor
      - The input clock mux makes rxclk insertion about 1.4 ns against the
        1.0 ns minimum input delay.
      - Delay on the data inputs where hold needs it.
      - hold at ``rxdata`` after the clock tree and after routing
-     - pass: sign-off run 2, hold met in both modes at every corner (worst +0.019 ns), with rxclk insertion at most 2.514 ns at ss and hold buffers on ``rxdata``
+     - pass: release run, hold between registers met in both modes at every corner (worst +0.111 ns, at ``rxdata[69]`` at ss), with rxclk insertion at most 2.514 ns at ss and hold buffers on ``rxdata``
    * - R10
      - minor
      - Edge channels of 30 um carry 85 to 94 wires, 97% of their tracks.
      - Channels are derived with the close wires counted (S6).
      - global-route overflow map of the first placed design
-     - pass: no overflow at global route of placement 9 and of sign-off runs 1 and 2, and no router marker after detailed routing (the congestion picture in the run records)
+     - pass: no overflow at global route of placement 9, of sign-off runs 1 and 2 and of the release run, and no router marker after detailed routing (the congestion picture in the run records)
    * - S1
      - serious
      - An overflowed packet's ring header is fetched before the writer has
