@@ -10,82 +10,85 @@ that the first synthesis chose (run record First synthesis and lane count).
 
 ![Routed layout of release 1.0](runs/pictures/layout.png)
 
-The block is not signed off. The flow runs from RTL to a routed, filled
+The block is not signed off. Release 1.0 is the layout of the release
+run: `make signoff` on a clean checkout of commit `5cd7c6a`, beside the
+working checkout, 8 threads (record `runs/release-1.rst`, figures in
+`runs/signoff.csv`). Later commits change only the documents, the run
+records, the pictures and `signoff/pending`. `signoff run` gave SIGNOFF
+FAIL on three misses, each listed in `signoff/pending` with its figure;
+every project check passed. The flow runs from RTL to a routed, filled
 GDS, with 8 scan chains, a core clock tree laid out from its sinks and 12
 lane trees, a scripted ECO stage on the routed database, and the hand-off
-views, each loaded and checked. `make signoff` runs every check of the
-sign-off command and the project's own scripts. Its latest run (sign-off
-run 2, layout of commit `cb97a8a` to detailed routing, ECO and sign-off
-with the scripts of commit `9e36117`; record `runs/signoff-2.rst`, figures
-in `runs/signoff.csv`) gave SIGNOFF FAIL, and every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at commit `5a1ef96`.
+views, each loaded and checked. The RTL is frozen at commit `5a1ef96`.
 
 ## Targets and results
 
-Figures come from sign-off run 2 unless the run column names another.
+Figures come from the release run (commit `5cd7c6a`) unless the run column
+names another.
 
 | target | bound | measured | run |
 |---|---|---|---|
-| uplink throughput at peak input | at least 4.87 Gb/s | 4.975 Gb/s | bench `workload` |
+| uplink throughput at peak input | at least 4.87 Gb/s | 4.975 Gb/s | bench `workload`, release run |
 | event header latency | at most 7 cycles | 5 cycles (fixed) | bench, every run |
 | hit write latency | at most 12 cycles | 11.25 cycles (simulation, no wire delay) | bench, every run |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off run 2 |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (the survivor is equivalent, `doc/verification.rst`) | sign-off run 2 |
-| gate simulation, both netlists | every run, random and all-ones starts | 24 of 24 | sign-off run 2 |
-| setup at ss, every clock | not negative | +0.018 ns (SRAM figures are estimates) | sign-off run 2 |
-| hold, both modes, every corner | not negative | +0.019 ns | sign-off run 2 |
-| `clk_core` insertion delay, skew at ss | 3.5 ns, 0.6 ns | 3.492 ns, 0.741 ns (1.260 ns, 0.191 ns at ff); sign-off run 1 had 7.061 ns and 2.092 ns | clock report, sign-off run 2 |
-| `rxclk` insertion delay, skew | 3.0 ns, 0.5 ns | at most 2.514 ns, 0.080 ns | clock report, sign-off run 2 |
-| port registers within the mean (clocks check) | 0.5 ns, 1.2 ns in shift | met, at most 0.345 ns | sign-off run 2 |
-| clock pin slew at typical | 150 ps | 146 ps | sign-off run 2 |
-| Gray buses, both corners | 1.5 ns spread, 10 ns delay, 6 ns on write pointers | 1.337 ns, 2.438 ns, 2.347 ns | Gray-bus report, sign-off run 2 |
-| outline | die area at most 5,053,260 um2, 45% start, aspect 1.6 | 5,053,259 um2; 47.7% final | sign-off run 2 |
-| signal routing | met1 to met4 | met1 to met4, no router marker, no open net | sign-off run 2 |
-| static IR drop per rail | 3% | 0.41% (7.3 mV), 142.9 mW on the workload | sign-off run 2 |
-| DRC, LVS, antennas | no marker | none; LVS passes; no antenna violation | sign-off run 2 |
-| slew, capacitance | Liberty and SDC limits | 4 SRAM data inputs at up to 1.576 ns against 1.5 ns; capacitance met | sign-off run 2 |
-| scan chains | 8, flushed | 8 chains of 1,241 to 1,246 flops, each begins and ends on the core tree; every chain returns its stream | scan shift simulation, sign-off run 2 |
-| control outputs after reset (four-state) | never unknown | known in all 400 cycles | reset simulation, sign-off run 2 |
-| synthesized cells | 1.5 x 36,000 | 45,078 | sign-off run 2 |
+| coverage | 90% of lines and branches | 100% and 100% | release run |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (the survivor is equivalent, `doc/verification.rst`) | release run |
+| gate simulation, both netlists | every run, random and all-ones starts | 24 of 24 | release run |
+| setup at ss, every clock | not negative | +0.055 ns (SRAM figures are estimates) | release run |
+| hold between registers, both modes, every corner | not negative | +0.111 ns (functional, ss), +0.156 ns (shift) | release run |
+| uplink output hold, the serializer's 0.5 ns | not negative | **-0.033 ns at ff** on 25 of 66 outputs; +0.950 ns at ss, +0.242 ns at tt | release run |
+| `clk_core` insertion delay, skew at ss | 3.5 ns, 0.6 ns | 3.442 ns, 0.500 ns (1.298 ns, 0.173 ns at ff); sign-off run 1 had 7.061 ns and 2.092 ns | clock report, release run |
+| `rxclk` insertion delay, skew | 3.0 ns, 0.5 ns | at most 2.514 ns, 0.095 ns | clock report, release run |
+| port registers within the mean (clocks check) | 0.5 ns, 1.2 ns in shift | met, uplink at most 0.065 ns | release run |
+| clock pin slew at typical | 150 ps | 145 ps | release run |
+| Gray buses, both corners | 1.5 ns spread, 10 ns delay, 6 ns on write pointers | 1.399 ns, 3.599 ns, 2.340 ns | Gray-bus report, release run |
+| outline | die area at most 5,053,260 um2, 45% start, aspect 1.6 | 5,053,259 um2; 48.3% final | release run |
+| signal routing | met1 to met4 | met1 to met4, no router marker, no open net | release run |
+| static IR drop per rail | 3% | 0.42% (7.6 mV), 147.7 mW on the workload | release run |
+| DRC, LVS, antennas | no marker | none; LVS passes; no antenna violation | release run |
+| slew, capacitance | Liberty and SDC limits | **2 pins at 1.514 ns** against 1.5 ns, **1 pin at 20.16 fF** against 20.15 fF | release run |
+| channels | no logic cell between macros | none on the final database | floorplan check, release run |
+| scan chains | 8, flushed | 8 chains of 1,241 to 1,246 flops, each begins and ends on the core tree; every chain returns its stream | scan shift simulation, release run |
+| control outputs after reset (four-state) | never unknown | known in all 400 cycles | reset simulation, release run |
+| synthesized cells | 1.5 x 36,000 | 45,078 | release run |
 
 ## Closed and open
 
-Closed in sign-off run 2: setup and hold in both modes at every corner,
-the uplink and scan port skew, the clock pin slew, capacitance, antennas,
-DRC, LVS, routing, IR drop, the `rxclk` trees and the core clock's insertion
-delay, besides the function, logic and Gray-bus checks that passed before.
-The core clock tree is laid out by the clock tree stage from the map of its
-sinks (run record Clock trees 1 to 12), and the ECO stage repairs the routed
-database with incremental global and detailed routing (run record ECO 1).
-The hand-off views are built and loaded by `make views` (written for the
-layout of sign-off run 1, and not yet built from the layout of sign-off
-run 2).
+Closed in the release run: setup at every corner, hold between registers
+in both modes, the `clk_core` insertion delay and skew (the core tree's
+gates now drive their leaves through a buffer, its east branches are
+repeated, and its leaves are balanced on met4 wire estimates; run record
+Clock trees 1 to 21), the port skew and clock pin slew, antennas, DRC,
+LVS, routing, IR drop, the channels, the scan and reset simulations and
+the Gray-bus report, besides the function and logic checks that passed
+before. The hand-off views were built by `make views` from the release
+layout and each one loaded and checked (`doc/integration.rst` gives their
+figures).
 
-Open, each in `signoff/pending` with its figure (sign-off run 2):
+Open, each in `signoff/pending` with its figure (release run):
 
-- `clk_core` skew 0.741 ns at ss against 0.6 ns. The insertion delay is
-  3.492 ns against 3.5 ns, with no margin. The gated lane branches are the
-  latest sinks.
-- 4 SRAM data inputs over the 1.5 ns slew limit at ss (worst 1.576 ns).
-- One logic cell (`_59049_`) in inner channel 1 of the final database.
-- The `signoff run` of sign-off run 2 also failed on pending rows that no
-  longer had a miss under them (antenna, drc, slack, clocks, capacitance),
-  which this commit removes. No run has yet been made with the new
-  pending list, so `signoff run signoff/elc_top.toml --release` was not run.
-- Release 1.0 is not made: the sign-off layout's stages up to routing come
-  from commit `cb97a8a`, and two later flow changes (the shift-mode hold
-  repair on the global routes, and a clock tree stage that no longer gives
-  the trunk its non-default rule) have not been run from a clean checkout.
-  The ECO's reroute of the trunk without the rule did run in sign-off run 2. A
-  second clone with buffers beside the SRAM inputs stalled in its first
-  antenna round, and those buffers were taken out again.
+- Uplink output hold at ff: -0.033 ns on 25 of 66 outputs (worst
+  `up_data[52]`, 0.489 ns in all) against the serializer's 0.5 ns. No stage
+  repairs the output hold against its budget; the integration notes say
+  how the top can cover it.
+- Slew 1.514 ns against 1.5 ns at ss on one net (`_59118_/Y`, `_59119_/A`).
+- Capacitance 20.16 fF against 20.15 fF at ss on `_67173_/Y`.
+- The release run read the pending list of commit `5cd7c6a`, whose rows
+  no longer matched these misses, so its verdict is FAIL. A second
+  `signoff run` on the same layout with the new pending list is recorded
+  in `runs/release-1.rst`. `signoff run signoff/elc_top.toml --release`
+  was not run, because items are pending.
 
 Known weaknesses: the SRAM paths rest on a typical-only Liberty view, so
 their slacks are estimates. The write latency figure has no wire delay. The
-scan shift simulation has no delays. The hold margin of the sign-off layout
-is +0.019 ns. The clone of sign-off run 2 stood apart from the working
-checkout, so its `lock` check was not applicable; `signoff run --only lock`
-passes in the working tree.
+scan shift simulation has no delays. The core tree is balanced on
+estimates calibrated on earlier layouts (run record Clock trees 1 to 21),
+and its skew met the 0.6 ns limit with 0.10 ns to spare. Two clean runs of
+the same synthesis inputs gave netlists of 45,074 and 45,078 cells, so the
+flow does not repeat exactly from synthesis; the cause was not found. The
+shift-mode hold repair on the global routes pads every path under 0.25 ns
+(about 2,100 delay cells), far more than the routed layout needs (shift
+hold +0.156 ns at ff).
 
 ## RTL freeze and outline
 
@@ -121,8 +124,7 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 | `python3 tests/gen_cases.py` | rewrites the test cases from the reference model |
 
 `build` may be a link to a scratch folder. CI runs `.ci/run` on a clean
-clone; on commit `37d0dbb` it passed in about 18 minutes with `CI=true` and
-an empty `HOME`. The one later commit changes only this file.
+clone with `CI=true` and an empty `HOME`.
 
 ## Documents
 
@@ -133,3 +135,4 @@ an empty `HOME`. The one later commit changes only this file.
 - `doc/verification.rst`: the case files, the testbench timing, the runs and the mutants
 - `doc/integration.rst`: the guide for the top-level owner: outline, pins, supplies, clocks, budgets, resets, scan and the limits of the views
 - `runs/index.rst`: the table of runs and their records
+- `runs/release-1.rst`: the release run of release 1.0
