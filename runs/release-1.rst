@@ -131,8 +131,9 @@ GDS and abstract LEF in KLayout and OpenROAD, the netlists, SPEF, timing
 models and hand-off SDC of each corner and mode in OpenSTA, each checked
 against the pin order file. The timing models read ``rxdata`` up to 0.26 ns
 (ss), 0.13 ns (tt) and 0.09 ns (ff) better than flat timing, and the
-outputs within 0.001 ns. ``views-fails`` was not run on this layout; it was
-shown failing on a spoiled LEF on the layout of sign-off run 1.
+outputs within 0.001 ns. ``make views-fails`` on the same views passed:
+the layout and LEF checks both failed the LEF without ``up_sof``, as they
+must.
 
 Causes and next steps
 ---------------------
