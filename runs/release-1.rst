@@ -84,6 +84,16 @@ Sign-off
 The run read the pending list of commit ``5cd7c6a``, whose rows (sign-off
 run 2) no longer matched the misses, so its verdict is FAIL.
 ``signoff/pending`` now lists the three misses above with their figures.
+A second ``signoff run`` on the same layout, in the same clone moved to
+commit ``8c11850`` (which changes only that list and documents), with
+``-j 12`` and its own ``--out`` and without ``--record``, gave:
+
+.. code-block:: text
+
+    OPEN  electrical   15 of 19 items passed, 117 s
+    OPEN  slack        44 of 45 items passed, 120 s
+    SIGNOFF OPEN elc_top (not signed off): 28 passed; open: slack, electrical;
+      not applicable: frozen, rebuilt, levels, faults
 
 The project's own checks:
 

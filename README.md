@@ -15,8 +15,8 @@ run: `make signoff` on a clean checkout of commit `5cd7c6a`, beside the
 working checkout, 8 threads (record `runs/release-1.rst`, figures in
 `runs/signoff.csv`). Later commits change only the documents, the run
 records, the pictures and `signoff/pending`. `signoff run` gave SIGNOFF
-FAIL on three misses, each listed in `signoff/pending` with its figure;
-every project check passed. The flow runs from RTL to a routed, filled
+FAIL on three misses, each now listed in `signoff/pending` with its figure
+(SIGNOFF OPEN when run again with that list); every project check passed. The flow runs from RTL to a routed, filled
 GDS, with 8 scan chains, a core clock tree laid out from its sinks and 12
 lane trees, a scripted ECO stage on the routed database, and the hand-off
 views, each loaded and checked. The RTL is frozen at commit `5a1ef96`.
@@ -75,9 +75,11 @@ Open, each in `signoff/pending` with its figure (release run):
 - Capacitance 20.16 fF against 20.15 fF at ss on `_67173_/Y`.
 - The release run read the pending list of commit `5cd7c6a`, whose rows
   no longer matched these misses, so its verdict is FAIL. A second
-  `signoff run` on the same layout with the new pending list is recorded
-  in `runs/release-1.rst`. `signoff run signoff/elc_top.toml --release`
-  was not run, because items are pending.
+  `signoff run` on the same layout with the new pending list (commit
+  `8c11850`, no `--record`) gave SIGNOFF OPEN: 28 checks passed, slack and
+  electrical open (`runs/release-1.rst`).
+  `signoff run signoff/elc_top.toml --release` was not run, because items
+  are pending.
 
 Known weaknesses: the SRAM paths rest on a typical-only Liberty view, so
 their slacks are estimates. The write latency figure has no wire delay. The
@@ -124,7 +126,8 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 | `python3 tests/gen_cases.py` | rewrites the test cases from the reference model |
 
 `build` may be a link to a scratch folder. CI runs `.ci/run` on a clean
-clone with `CI=true` and an empty `HOME`.
+clone with `CI=true` and an empty `HOME`; on commit `bac76ad` it passed in
+17 minutes. Later commits change only the documents and run records.
 
 ## Documents
 
