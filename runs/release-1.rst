@@ -13,7 +13,8 @@ layout. Release 1.0 is commit ``5cd7c6a`` plus commits that change only the
 documents, the run records, the pictures and ``signoff/pending``; no flow
 file, constraint or RTL file changed after ``5cd7c6a``.
 
-The block is not signed off: the run ended SIGNOFF FAIL on the uplink
+The lock check passed (0 of 1 locked files missing or changed). The block
+is not signed off: the run ended SIGNOFF FAIL on the uplink
 output hold at the fast corner and on three electrical pins, each at most
 0.033 ns or 0.014 ns over. Every project check passed.
 
