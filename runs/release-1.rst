@@ -14,9 +14,10 @@ documents, the run records, the pictures and ``signoff/pending``; no flow
 file, constraint or RTL file changed after ``5cd7c6a``.
 
 The lock check passed (0 of 1 locked files missing or changed). The block
-is not signed off: the run ended SIGNOFF FAIL on the uplink
-output hold at the fast corner and on three electrical pins, each at most
-0.033 ns or 0.014 ns over. Every project check passed.
+is not signed off: the run ended SIGNOFF FAIL on the uplink output hold at
+the fast corner (0.033 ns short) and on three electrical pins (two slews
+0.014 ns and one capacitance 0.01 fF over their limits). Every project
+check passed.
 
 ECO on the routed database
 --------------------------
