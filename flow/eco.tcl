@@ -7,6 +7,11 @@ source flow/legalize.tcl
 set eco_threads 4
 set eco_setup_margin 0.05
 set eco_antenna_rounds 3
+# Nets within eco_near_limit percent of a slew or capacitance limit on the
+# extracted wires get a repair of their own, eco_near_margin percent inside
+# the limits on the repair's view of the wires
+set eco_near_limit 3
+set eco_near_margin 15
 set eco_constraints {
   func {constraints/func.sdc constraints/func_scan.sdc}
   shift {constraints/shift.sdc}
@@ -32,19 +37,24 @@ foreach net [$block getNets] {
 }
 puts "$stage: $renamed nets renamed apart from their cells"
 
-# Read the mode's constraints and the extracted wires of every corner
+# Read the extracted wires of every corner, then the mode's constraints
 # The SPEF comes from a session of its own, because extraction in this one
 # would reorder the routed wires, and the detailed router then misreads a
 # turn onto a wire extension as a diagonal wire (DRT-1010).
+# The SPEF is read first because the uplink budgets count from the register
+# nearest the mean clock arrival, and that register is chosen when the
+# constraints are read. Chosen on unextracted wires, it read the uplink
+# output hold at ff 0.08 ns better than sign-off did (+0.049 against -0.033
+# ns on the release layout), so the repair left those outputs alone.
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
+}
 set files [dict get $eco_constraints $mode]
 read_tree_constraints [lindex $files 0]
 foreach sdc [lrange $files 1 end] {
   read_constraints $sdc
 }
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_PARASITICS)/$corner.spef
-}
 
 # Report slack per corner and the slew and capacitance misses
 proc report_eco_figures {label} {
@@ -72,6 +82,77 @@ if {![info exists ::env(ECO_OUTPUT)]} {
   report_checks -path_delay max -scenes $slow_corner -group_path_count 5 -digits 3 > $::env(ECO_REPORTS)/setup_$mode.rpt
   report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 > $::env(ECO_REPORTS)/hold_$mode.rpt
   exit
+}
+
+# Find the nets near a slew or capacitance limit on the extracted wires
+# Repair judges the nets on its own estimate of the wires, which read two
+# pins of the release layout under the slew limit that extraction put at
+# 1.514 ns, and one pin under the capacitance limit at 20.16 fF. Each net
+# whose worst pin comes within eco_near_limit percent of a limit here is
+# therefore repaired again with a margin, after the general repair. Clock
+# nets, held nets and nets that a macro drives are left out and listed.
+proc pin_net {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return NULL
+  }
+  if {[$pin is_top_level_port]} {
+    return [[$pin term] net]
+  }
+  return [$pin net]
+}
+proc near_limit_nets {} {
+  global slow_corner eco_near_limit stage
+  set found [dict create]
+  foreach check {max_slew max_capacitance} {
+    # The command is built here, since its body runs outside this procedure.
+    sta::with_output_to_variable report [list report_check_types -scenes $slow_corner -$check -max_count 5000 -digits 5]
+    set parsed 0
+    set near 0
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> name limit value slack]} continue
+      incr parsed
+      set near [expr {$limit > 0 && $slack < $limit * $eco_near_limit / 100.0}]
+      if {!$near} continue
+      set net [pin_net $name]
+      if {$net eq "NULL"} {
+        error "$stage: no net found for $name in the $check report"
+      }
+      set ratio [expr {$value / $limit}]
+      set key [get_full_name $net]
+      if {![dict exists $found $key] || [dict get $found $key ratio] < $ratio} {
+        dict set found $key [dict create ratio $ratio pin $name check $check]
+      }
+    }
+    if {!$parsed} {
+      error "$stage: no line of the $check report was read"
+    }
+    if {$parsed == 5000 && $near} {
+      error "$stage: more than 5000 pins near the $check limit"
+    }
+  }
+  set nets [dict create]
+  dict for {name entry} $found {
+    set net [sta::sta_to_db_net [sta::find_net $name]]
+    set reason ""
+    if {[$net getSigType] eq "CLOCK"} {
+      set reason "clock net"
+    } elseif {[$net isDoNotTouch]} {
+      set reason "held net"
+    } else {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+          set reason "driven by a macro"
+        }
+      }
+    }
+    puts [format "%s: near limit %-50s %-16s %5.3f of the limit at %s%s" $stage $name [dict get $entry check] \
+      [dict get $entry ratio] [dict get $entry pin] [expr {$reason eq "" ? "" : ", left out: $reason"}]]
+    if {$reason eq ""} {
+      dict set nets $name 1
+    }
+  }
+  return [dict keys $nets]
 }
 
 # Record the placement and connections before the repair
@@ -137,6 +218,9 @@ foreach net [$block getNets] {
 }
 puts "$stage: [dict size $trunk_nets] trunk nets to be routed again without the non-default rule"
 
+if {$mode eq "func"} {
+  set near_nets [near_limit_nets]
+}
 global_route -start_incremental
 if {$mode eq "func"} {
   # Repair judges slew and capacitance on its own view of the wires, which
@@ -146,6 +230,15 @@ if {$mode eq "func"} {
   # data nets beside the macro pins, where the detailed router then left
   # 453 shorts and 66 spacing markers, so repair keeps the limits.
   repair_design
+  set repaired 0
+  set max_length [rsz::check_max_wire_length 0 false]
+  foreach name $near_nets {
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} continue
+    rsz::repair_net_cmd $net $max_length $eco_near_margin $eco_near_margin
+    incr repaired
+  }
+  puts "$stage: [llength $near_nets] nets near a limit, $repaired repaired with a margin of $eco_near_margin%"
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $hold_margin
