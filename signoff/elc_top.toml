@@ -95,12 +95,12 @@ reason = "buffer entries, read only after the synchronized write pointer shows t
 
 # SRAM input pins
 # The SRAM's Liberty asks for 0.04 ns of slew at its inputs. The strongest
-# clock buffer of the kit beside each SRAM clock pin gives 0.073 to 0.087 ns
-# at the slow corner (sign-off run 2, SRAM input slew report), so these pins
+# clock buffer of the kit beside each SRAM clock pin gives 0.069 to 0.090 ns
+# at the slow corner (release 1.0 release run, SRAM input slew report), so these pins
 # are held to the constraints' 1.5 ns instead.
 [[timing.macro_pin]]
 name = ["g_sram[*].u_sram.u_macro/*"]
-reason = "the SRAM view's 0.04 ns input slew limit is below what a clkbuf_16 beside the pin gives at ss (0.073 to 0.087 ns, sign-off run 2)"
+reason = "the SRAM view's 0.04 ns input slew limit is below what a clkbuf_16 beside the pin gives at ss (0.069 to 0.090 ns, release 1.0 release run)"
 
 # Scan ports in shift mode, against the mean arrival of scan_clk. The
 # specification gives no scan budget, so the constraints' 16 ns of the 40 ns
