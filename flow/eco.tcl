@@ -88,9 +88,9 @@ if {![info exists ::env(ECO_OUTPUT)]} {
 # Repair judges the nets on its own estimate of the wires, which read two
 # pins of the release layout under the slew limit that extraction put at
 # 1.514 ns, and one pin under the capacitance limit at 20.16 fF. Each net
-# whose worst pin comes within eco_near_limit percent of a limit here is
-# therefore repaired again with a margin, after the general repair. Clock
-# nets, held nets and nets that a macro drives are left out and listed.
+# with a pin within eco_near_limit percent of a limit here is therefore
+# repaired again with a margin, after the general repair. Clock nets, held
+# nets and nets that a macro drives are left out and listed.
 proc pin_net {name} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
@@ -101,9 +101,23 @@ proc pin_net {name} {
   }
   return [$pin net]
 }
-proc near_limit_nets {} {
+proc left_out_reason {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return "clock net"
+  } elseif {[$net isDoNotTouch]} {
+    return "held net"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return "driven by a macro"
+    }
+  }
+  return ""
+}
+proc near_limit_pins {} {
   global slow_corner eco_near_limit stage
   set found [dict create]
+  set pins [dict create]
   foreach check {max_slew max_capacitance} {
     # The command is built here, since its body runs outside this procedure.
     sta::with_output_to_variable report [list report_check_types -scenes $slow_corner -$check -max_count 5000 -digits 5]
@@ -120,6 +134,7 @@ proc near_limit_nets {} {
       }
       set ratio [expr {$value / $limit}]
       set key [get_full_name $net]
+      dict lappend pins $key $name
       if {![dict exists $found $key] || [dict get $found $key ratio] < $ratio} {
         dict set found $key [dict create ratio $ratio pin $name check $check]
       }
@@ -131,28 +146,41 @@ proc near_limit_nets {} {
       error "$stage: more than 5000 pins near the $check limit"
     }
   }
-  set nets [dict create]
+  set kept {}
   dict for {name entry} $found {
-    set net [sta::sta_to_db_net [sta::find_net $name]]
-    set reason ""
-    if {[$net getSigType] eq "CLOCK"} {
-      set reason "clock net"
-    } elseif {[$net isDoNotTouch]} {
-      set reason "held net"
-    } else {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-          set reason "driven by a macro"
-        }
-      }
-    }
+    set reason [left_out_reason [sta::sta_to_db_net [sta::find_net $name]]]
     puts [format "%s: near limit %-50s %-16s %5.3f of the limit at %s%s" $stage $name [dict get $entry check] \
       [dict get $entry ratio] [dict get $entry pin] [expr {$reason eq "" ? "" : ", left out: $reason"}]]
     if {$reason eq ""} {
-      dict set nets $name 1
+      lappend kept {*}[dict get $pins $name]
     }
   }
-  return [dict keys $nets]
+  return $kept
+}
+
+# Repair again the nets that hold the pins near a limit
+# The general repair may have split a listed net with a buffer, so each pin
+# is followed to the net that holds it now, and every such net is repaired.
+proc repair_near_limit_pins {pins} {
+  global eco_near_margin stage
+  set nets [dict create]
+  foreach name $pins {
+    set net [pin_net $name]
+    if {$net eq "NULL"} continue
+    set key [get_full_name $net]
+    if {[dict exists $nets $key]} continue
+    set reason [left_out_reason [sta::sta_to_db_net $net]]
+    if {$reason ne ""} {
+      puts "$stage: near limit $key after repair, left out: $reason"
+      continue
+    }
+    dict set nets $key $net
+  }
+  set max_length [rsz::check_max_wire_length 0 false]
+  dict for {key net} $nets {
+    rsz::repair_net_cmd $net $max_length $eco_near_margin $eco_near_margin
+  }
+  puts "$stage: [llength $pins] pins near a limit on [dict size $nets] nets after the general repair, each repaired with a margin of $eco_near_margin%"
 }
 
 # Record the placement and connections before the repair
@@ -219,7 +247,7 @@ foreach net [$block getNets] {
 puts "$stage: [dict size $trunk_nets] trunk nets to be routed again without the non-default rule"
 
 if {$mode eq "func"} {
-  set near_nets [near_limit_nets]
+  set near_pins [near_limit_pins]
 }
 global_route -start_incremental
 if {$mode eq "func"} {
@@ -230,15 +258,11 @@ if {$mode eq "func"} {
   # data nets beside the macro pins, where the detailed router then left
   # 453 shorts and 66 spacing markers, so repair keeps the limits.
   repair_design
-  set repaired 0
-  set max_length [rsz::check_max_wire_length 0 false]
-  foreach name $near_nets {
-    set net [sta::find_net $name]
-    if {$net eq "NULL"} continue
-    rsz::repair_net_cmd $net $max_length $eco_near_margin $eco_near_margin
-    incr repaired
-  }
-  puts "$stage: [llength $near_nets] nets near a limit, $repaired repaired with a margin of $eco_near_margin%"
+  # Repair buffered a 640 um scan net with 18 antenna diodes by a clkbuf_1
+  # (sign-off run 4), so weak buffers on long nets are strengthened here
+  # as on the global routes.
+  puts "$stage: [strengthen_repeaters {__(clk)?buf_[12]$} 250 sky130_fd_sc_hd__buf_4] weak buffers on long nets made buf_4"
+  repair_near_limit_pins $near_pins
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $hold_margin
