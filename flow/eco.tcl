@@ -259,9 +259,23 @@ if {$mode eq "func"} {
   # 453 shorts and 66 spacing markers, so repair keeps the limits.
   repair_design
   # Repair buffered a 640 um scan net with 18 antenna diodes by a clkbuf_1
-  # (sign-off run 4), so weak buffers on long nets are strengthened here
-  # as on the global routes.
-  puts "$stage: [strengthen_repeaters {__(clk)?buf_[12]$} 250 sky130_fd_sc_hd__buf_4] weak buffers on long nets made buf_4"
+  # (sign-off run 4), so each buf_1, buf_2, clkbuf_1 and clkbuf_2 on a
+  # signal net whose pins span more than 250 um becomes a buf_4, by the
+  # rule of the global route stage. The rule is written out here rather
+  # than shared, so that the stages before routing stay as they are.
+  set repeater [lindex [get_lib_cells */sky130_fd_sc_hd__buf_4] 0]
+  set strengthened 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__(clk)?buf_[12]$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > 250 * [$block getDefUnits]} {
+      replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $repeater
+      incr strengthened
+    }
+  }
+  puts "$stage: $strengthened weak buffers on long nets made buf_4"
   repair_near_limit_pins $near_pins
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 }

@@ -74,7 +74,19 @@ puts "groute: $upsized buffers that drive SRAM inputs made buf_8, $inserted buf_
 # which take 0.5 to 1.0 ns each at ss on 300 um and more: four of them cost
 # the path into quiet 3.0 ns (clock tree 19). Each buf_1 and buf_2 that
 # drives more than 250 um becomes a buf_4.
-puts "groute: [strengthen_repeaters {__buf_[12]$} 250 sky130_fd_sc_hd__buf_4] repeaters on long nets made buf_4"
+set repeater [lindex [get_lib_cells */sky130_fd_sc_hd__buf_4] 0]
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![regexp {__buf_[12]$} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > 250 * $dbu} {
+    replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $repeater
+    incr strengthened
+  }
+}
+puts "groute: $strengthened repeaters on long nets made buf_4"
 repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -global -left $place_pad -right $place_pad

@@ -208,25 +208,3 @@ proc port_slack {port side} {
   }
   format %.4f [expr {1e9 * [tcl::mathfunc::min {*}$slacks]}]
 }
-
-# Strengthen the weak buffers on long nets
-# Each buffer whose master matches the pattern and that drives a signal net
-# whose pins span more than the given length (half perimeter, um) becomes
-# the given buffer. Held buffers and clock nets are left as they are.
-proc strengthen_repeaters {pattern length buffer} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set cell [lindex [get_lib_cells */$buffer] 0]
-  set strengthened 0
-  foreach inst [$block getInsts] {
-    if {![regexp $pattern [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] > $length * $dbu} {
-      replace_cell [get_cells [string map {\\ {}} [$inst getName]]] $cell
-      incr strengthened
-    }
-  }
-  return $strengthened
-}
