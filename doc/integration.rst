@@ -9,10 +9,10 @@ clock, reset and scan pins on the south edge. This guide gives what you need
 to place, power, route and time it at the top. The function behind the pins
 is in the Bhiwandi-ELC specification and the Bhiwandi-ELC interface.
 
-The block is not signed off. Its open misses, the uplink output hold at
-the fast corner among them, are listed in the run record Release 1.0, so
-you time the top against the figures below and not against the
-specification's targets.
+Release 1.1 of the block is signed off at the specification's targets
+(run record Sign-off runs 3 to 5, sign-off run 5). Time the top against
+the budgets below; the figures of this release give what each budget
+leaves.
 
 Views
 -----
@@ -210,11 +210,10 @@ corner's reference register for an output, and plus that arrival for an
 input. The arrivals are in the table of figures, and each SDC names its own
 in its header. This is why there is one SDC for each corner.
 
-In release 1.0 the uplink outputs miss the serializer's 0.5 ns hold by up
-to 0.033 ns at the fast corner (25 of 66 outputs, release run); they meet
-it at ss and tt. Until a later release repairs it, clock the serializer at
-least 0.04 ns earlier than the reference arrival at ff, or add that much
-delay on the uplink wires at the top.
+The uplink outputs meet the serializer's 0.5 ns hold with 0.051 ns to
+spare at the fast corner (sign-off run 5; release 1.0 missed it by
+0.033 ns), so a serializer clock later than the reference arrival at ff
+by more than that breaks it.
 
 Reset
 -----
@@ -278,9 +277,10 @@ Figures of this release
 -----------------------
 
 Every figure of this guide that comes from a run is in this table. The
-sign-off figures come from the release run, ``make signoff`` on a clean
-checkout of commit ``5cd7c6a`` (run record Release 1.0), and the view
-figures from ``make views`` on the layout of that run.
+sign-off figures come from sign-off run 5, ``make signoff`` on the flow of
+commit ``fe232ab`` (run record Sign-off runs 3 to 5), and the view figures
+from ``make views`` on the layout of that run (release 1.1). The views
+gave the same figures as those of release 1.0 to the last digit shown.
 
 .. list-table::
    :header-rows: 1
@@ -289,17 +289,17 @@ figures from ``make views`` on the layout of that run.
      - value
      - run
    * - static IR drop of the block, each rail
-     - 7.6 mV (0.42%), at 147.7 mW on the sustained workload
-     - release run
+     - 7.6 mV (0.42%), at 147.8 mW on the sustained workload
+     - sign-off run 5
    * - left for the top's grid, of the 3% limit
      - 2.58% (46.4 mV)
-     - release run
+     - sign-off run 5
    * - ``clk_core`` insertion delay and skew
      - 3.442 ns and 0.500 ns at ss, 1.298 ns and 0.173 ns at ff
-     - clock report, release run
+     - clock report, sign-off run 5
    * - ``rxclk`` insertion delay, lanes 0 to 11
      - at most 2.514 ns at ss and 0.915 ns at ff, skew at most 0.095 ns
-     - clock report, release run
+     - clock report, sign-off run 5
    * - ``clk_core`` arrival at the uplink reference register, late and early
      - 3.283 and 2.969 ns at ss, 1.850 and 1.673 ns at tt, 1.238 and
        1.120 ns at ff
@@ -309,23 +309,23 @@ figures from ``make views`` on the layout of that run.
        1.241 ns at ff
      - views
    * - worst setup slack, functional mode at ss
-     - +0.055 ns (paths through an SRAM are estimates)
-     - release run
+     - +0.054 ns (paths through an SRAM are estimates)
+     - sign-off run 5
    * - worst hold slack between registers, both modes
      - +0.111 ns at ss, +0.203 ns at ff (functional); +0.156 ns (shift)
-     - release run
+     - sign-off run 5
    * - uplink output hold against the serializer's 0.5 ns
-     - -0.033 ns at ff on 25 of 66 outputs (worst ``up_data[52]``), met at
-       ss (+0.950 ns) and tt (+0.242 ns): open
-     - release run
+     - +0.051 ns at ff (worst ``up_data[6]``), +0.384 ns at tt, +1.277 ns at
+       ss
+     - sign-off run 5
    * - Gray buses, both corners
      - spread at most 1.399 ns, write pointers at most 2.340 ns, read
        pointers at most 3.599 ns
-     - Gray-bus report, release run
+     - Gray-bus report, sign-off run 5
    * - scan chains
      - 8 chains of 1,241 to 1,246 flip-flops, 15 lockup latches, every
        chain beginning and ending on the core tree
-     - scan shift simulation, release run
+     - scan shift simulation, sign-off run 5
    * - timing model against flat timing, ``rxdata``
      - up to 0.26 ns better at ss, 0.13 ns at tt and 0.09 ns at ff, for
        setup and hold
@@ -354,4 +354,4 @@ maximum delays. Take their budgets from the SDC.
 
 The views were loaded in KLayout, OpenROAD and OpenSTA. A route of the top
 to the LEF's pins and LVS of ``elc_top.pg.v`` against ``elc_top.gds`` were
-not run with the views. LVS and DRC pass on the layout of the release run.
+not run with the views. LVS and DRC pass on the layout of sign-off run 5.

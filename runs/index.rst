@@ -196,6 +196,51 @@ command.
      - 0
      - 0
      - 638,594, 48.3%
+   * - ECO trial on the release run's routed database
+     - ``69a747b`` on the layout of ``5cd7c6a``
+     - GDS, slack, electrical and clocks checks
+     - +0.054
+     - 0
+     - +0.051 (uplink output hold, ff)
+     - 0
+     - 0 router markers
+     - not read
+   * - sign-off run 3
+     - ``69a747b``
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.054
+     - 0
+     - +0.051 (uplink output hold, ff); registers +0.111
+     - 0
+     - 0
+     - 639,024, 48.3%
+   * - sign-off run 4 (sorted synthesis)
+     - ``1e03f16``
+     - GDS, full sign-off: SIGNOFF FAIL (electrical), clock report fail
+     - +0.085
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 635,896, 48.3%
+   * - ECO trial on sign-off run 4's routed database
+     - ``14e6f7c`` on the layout of ``1e03f16``
+     - GDS, slack, electrical and clocks checks
+     - +0.085
+     - 0
+     - +0.059
+     - 0
+     - 0 router markers
+     - not read
+   * - ECO trial on the release run's routed database, second ECO change
+     - ``fe232ab`` on the layout of ``5cd7c6a``
+     - GDS, slack, electrical and clocks checks
+     - +0.054
+     - 0
+     - +0.051
+     - 0
+     - 0 router markers
+     - not read
 
 Records:
 
@@ -208,3 +253,4 @@ Records:
 - ECO 1: repair on the routed database (``eco.rst``)
 - Sign-off run 2: the designed core clock tree (``signoff-2.rst``)
 - Release 1.0: the release run, release candidate 1 and the routed trials of clock tree 19 (``release-1.rst``)
+- Sign-off runs 3 to 5: the last misses and a repeatable synthesis (``signoff-3.rst``)
