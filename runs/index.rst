@@ -241,6 +241,15 @@ command.
      - 0
      - 0 router markers
      - not read
+   * - sign-off run 5 (release 1.1)
+     - ``fe232ab`` on sign-off run 3's routed database
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.054
+     - 0
+     - +0.051 (uplink output hold, ff); registers +0.111
+     - 0
+     - 0
+     - 639,043, 48.3%
 
 Records:
 

@@ -253,7 +253,7 @@ sink ``g_sram[0].u_sram.read_data[9]`` (2.850 ns). The tree's balance rests
 on estimates calibrated on the release netlist's layouts (run record Clock
 trees 1 to 21), and the new netlist's placement moved the sinks. A new
 calibration needs routed runs that this round did not have, so commit
-``3aeb706`` takes the sorted synthesis out again. The synthesis stays as in
+``94b16dc`` takes the sorted synthesis out again. The synthesis stays as in
 the release run and does not repeat exactly (listed in the README).
 
 Cause of the electrical miss. One scan net, from the hold buffer
