@@ -38,8 +38,14 @@ yosys chformal -remove
 yosys delete {t:$print t:$check}
 
 # Name every flop after its register bit
+# The wires that splitnets and the renaming leave came in another order from
+# one run of the same inputs to the next, and ABC maps a netlist in another
+# order differently (45,074 or 45,078 cells from one commit). Sorting the
+# design's objects by name after each splitnets made 13 runs in a row give
+# the same netlist (run record Sign-off runs 3 and 4).
 yosys splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
+yosys sort
 
 # Map flops with the slow corner's Liberty
 set dont_use {}
@@ -53,6 +59,7 @@ yosys opt
 yosys setundef -zero
 yosys abc -liberty $synth_lib -D $abc_delay_ps {*}$dont_use
 yosys splitnets
+yosys sort
 yosys opt_clean -purge
 
 # Tie constants
