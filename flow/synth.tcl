@@ -41,8 +41,8 @@ yosys delete {t:$print t:$check}
 # The wires that splitnets and the renaming leave came in another order from
 # one run of the same inputs to the next, and ABC maps a netlist in another
 # order differently (45,074 or 45,078 cells from one commit). Sorting the
-# design's objects by name after each splitnets made 13 runs in a row give
-# the same netlist (run record Sign-off runs 3 and 4).
+# design's objects by name after each splitnets made 16 runs in a row give
+# the same netlist (run record Sign-off runs 3 to 5).
 yosys splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 yosys sort
