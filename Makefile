@@ -158,7 +158,8 @@ include $(wildcard mk/*.mk)
 
 # Test command of the README, run by CI
 # The function checks run first, then the flow to the stitched placement with
-# its checks, then the early sign-off run on that database. The goals are
+# its checks, then the early sign-off run on that database, and last the
+# synthesis repeat check with its failing case. The goals are
 # left to the full run, because the die area goal needs the final layout and
 # a run without it fails the goals check for the missing figure.
 SIGNOFF_JOBS ?= 8
@@ -168,6 +169,7 @@ test:
 	signoff run signoff/elc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test_function
 	$(MAKE) check-floorplan check-floorplan-fails
 	signoff run signoff/elc_top.toml --early $(FLOW)/6_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/test_early
+	$(MAKE) synth-repeat synth-repeat-fails
 
 # Full sign-off
 # The layout is rebuilt from the committed files, the sign-off command runs
