@@ -53,13 +53,13 @@ $(FLOW)/cts.hash: flow/cts.tcl flow/clock_tree.tcl $(FLOW_SCRIPTS) constraints/f
 	$(stamp)
 $(FLOW)/shift.hash: flow/shift.tcl $(FLOW_SCRIPTS) constraints/shift.sdc $(FLOW)/7_cts.odb FORCE
 	$(stamp)
-$(FLOW)/groute.hash: flow/groute.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/8_shift.odb FORCE
+$(FLOW)/groute.hash: flow/groute.tcl flow/clock_tree.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/8_shift.odb FORCE
 	$(stamp)
 $(FLOW)/groute_shift.hash: flow/groute_shift.tcl $(FLOW_SCRIPTS) constraints/shift.sdc $(FLOW)/9_groute.odb FORCE
 	$(stamp)
 $(FLOW)/route.hash: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW)/9_groute_shift.odb FORCE
 	$(stamp)
-$(FLOW)/eco.hash: flow/eco.tcl flow/eco_extract.tcl $(FLOW_SCRIPTS) constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc $(FLOW)/10_route.odb FORCE
+$(FLOW)/eco.hash: flow/eco.tcl flow/eco_extract.tcl flow/clock_tree.tcl $(FLOW_SCRIPTS) constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc $(FLOW)/10_route.odb FORCE
 	$(stamp)
 $(FLOW)/final.hash: flow/final.tcl $(FLOW_SCRIPTS) $(FLOW)/11_eco.odb FORCE
 	$(stamp)
@@ -105,19 +105,22 @@ $(FLOW)/9_groute_shift.odb: $(FLOW)/groute_shift.hash
 	$(call run_stage,groute_shift,$(OPENROAD) flow/groute_shift.tcl)
 $(FLOW)/10_route.odb: $(FLOW)/route.hash
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
-# ECO round
-# The round reads the SPEF of its input, extracted in sessions of their own,
-# and repairs the functional mode. Shift-mode hold is repaired on the global
-# routes instead, since a shift round on the routed database stopped the
-# detailed router on the clock trunk (DRT-0206). The last sessions extract
-# the result and report both modes on it.
+# ECO rounds
+# Each round reads the SPEF of its input, extracted in sessions of their own.
+# The first balances the core tree's leaves, and the second repairs the
+# functional mode. Shift-mode hold is repaired on the global routes instead,
+# since a shift round on the routed database stopped the detailed router on
+# the clock trunk (DRT-0206). The last sessions extract the result and report
+# both modes on it.
 ECO := $(FLOW)/eco
 ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 eco_extract = for corner in $(ECO_CORNERS); do ECO_DB=$(1) ECO_CORNER=$$corner ECO_SPEF=$(2)/$$corner.spef $(OPENROAD) flow/eco_extract.tcl || exit 1; done
 
 $(FLOW)/11_eco.odb: $(FLOW)/eco.hash
 	$(call run_stage,eco_extract_route,$(call eco_extract,$(FLOW)/10_route.odb,$(ECO)/route))
-	$(call run_stage,eco_func,ECO_MODE=func ECO_INPUT=$(FLOW)/10_route.odb ECO_OUTPUT=$@ ECO_PARASITICS=$(ECO)/route ECO_REPORTS=$(ECO)/func $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_clock,ECO_MODE=clock ECO_INPUT=$(FLOW)/10_route.odb ECO_OUTPUT=$(ECO)/10_balance.odb ECO_PARASITICS=$(ECO)/route ECO_REPORTS=$(ECO)/clock $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_extract_balance,$(call eco_extract,$(ECO)/10_balance.odb,$(ECO)/balance))
+	$(call run_stage,eco_func,ECO_MODE=func ECO_INPUT=$(ECO)/10_balance.odb ECO_OUTPUT=$@ ECO_PARASITICS=$(ECO)/balance ECO_REPORTS=$(ECO)/func $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract_final,$(call eco_extract,$@,$(ECO)/final))
 	$(call run_stage,eco_report_func,ECO_MODE=func ECO_INPUT=$@ ECO_PARASITICS=$(ECO)/final ECO_REPORTS=$(ECO)/final $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_report_shift,ECO_MODE=shift ECO_INPUT=$@ ECO_PARASITICS=$(ECO)/final ECO_REPORTS=$(ECO)/final $(OPENROAD) flow/eco.tcl)

@@ -200,3 +200,128 @@ proc iterm_location {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# Leaves of the core clock tree
+proc core_leaves {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    expr {[regexp {^clkbuf_(core_leaf|gated|sram)_} [$inst getName]] ? $inst : [continue]}
+  }
+}
+
+# Late arrival of the rising clock edge at a pin at the slow corner
+proc slow_arrival {iterm} {
+  global slow_corner
+  set name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+  set found [arrivals [get_pins $name] max rise]
+  if {![dict exists $found clk_core $slow_corner]} {
+    error "no clk_core arrival at $name"
+  }
+  dict get $found clk_core $slow_corner
+}
+
+# Delay buffers in the chain ahead of a leaf, nearest first
+proc leaf_pads {leaf} {
+  set pads {}
+  set iterm [$leaf findITerm A]
+  while {1} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_pad_* [$driver getName]]} break
+    lappend pads $driver
+    set iterm [$driver findITerm A]
+  }
+  return $pads
+}
+
+# Take a delay buffer out of its chain
+# Its loads move to its input net, and the buffer and its output net are
+# deleted. remove_buffers stopped on such a buffer with GRT-0703 while the
+# global routes were being updated.
+proc bypass_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Late arrivals at each leaf's sinks, by leaf
+# The arrivals are read from the timing graph, which the slack report brings
+# up to date after the tree has changed.
+proc leaf_sink_times {} {
+  report_worst_slack -max -digits 3
+  set times [dict create]
+  foreach leaf [core_leaves] {
+    dict set times [$leaf getName] [lmap iterm [[[$leaf findITerm X] getNet] getITerms] {
+      expr {[$iterm isOutputSignal] ? [continue] : [slow_arrival $iterm]}
+    }]
+  }
+  return $times
+}
+
+# Report the spread of the core tree's sinks
+proc report_leaf_spread {label} {
+  set all [concat {*}[dict values [leaf_sink_times]]]
+  puts [format "%s: core clock sinks at %.3f to %.3f ns at the slow corner, skew %.3f ns" $label \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}
+
+# Balance the leaves on the current parasitics
+# Each leaf is judged by the middle of its sinks' arrivals. Taking away the
+# delay buffers of its own chain gives the earliest that a leaf can switch,
+# and the latest of those is the target, so the insertion delay is no more
+# than the tree needs. Every leaf then gets the number of delay buffers that
+# brings it nearest the target from below. The delay of a buffer is the
+# mean of the delay buffers on this layout.
+proc balance_leaves {label name_tag rounding} {
+  global dbu pad_buffer
+  report_worst_slack -max -digits 3
+  set pad_delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_pad_* [$inst getName]]} {
+      lappend pad_delays [expr {[slow_arrival [$inst findITerm X]] - [slow_arrival [$inst findITerm A]]}]
+    }
+  }
+  if {[llength $pad_delays] < 10} {
+    error "$label: only [llength $pad_delays] delay buffers to measure"
+  }
+  set pad_delay [expr {[tcl::mathop::+ {*}$pad_delays] / double([llength $pad_delays])}]
+  set earliest [dict create]
+  dict for {name times} [leaf_sink_times] {
+    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    set pads [leaf_pads [[ord::get_db_block] findInst $name]]
+    dict set earliest $name [list [expr {$middle - [llength $pads] * $pad_delay}] $pads]
+  }
+  set target [tcl::mathfunc::max {*}[lmap entry [dict values $earliest] { lindex $entry 0 }]]
+  set added 0
+  set removed {}
+  dict for {name entry} $earliest {
+    lassign $entry time pads
+    set count [expr {max(0, int(floor(($target - $time) / $pad_delay + $rounding)))}]
+    if {$count < [llength $pads]} {
+      lappend removed {*}[lmap pad [lrange $pads 0 [expr {[llength $pads] - $count - 1}]] { $pad getName }]
+      continue
+    }
+    lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+    for {set pad [llength $pads]} {$pad < $count} {incr pad} {
+      set pad_name "clkbuf_pad_[string map {\\ {} [ _ ] _ . _} $name]_${name_tag}_$pad"
+      insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [string map {\\ {}} $name]/A] \
+        -location [list [expr {$x / double($dbu) - 6.0 * ($pad + 1)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $pad_name -net_name ${pad_name}_out
+      incr added
+    }
+  }
+  foreach name $removed {
+    bypass_buffer [[ord::get_db_block] findInst $name]
+  }
+  puts [format "%s: target %.3f ns, delay buffer %.3f ns, %d delay buffers added, %d taken out" $label \
+    $target $pad_delay $added [llength $removed]]
+}

@@ -90,9 +90,10 @@ set tap_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set leaf_size 26
 set leaf_wire 450
 set region_size 500
-set level_fanouts {8 5 4}
+set level_fanouts {8 4 3}
 set tap_wire 600
-set trunk_wire 1200
+set trunk_wire 1000
+set upper_trunk_wire 1500
 
 # Group nodes under new buffers at their centres
 # A node is a location and the pin that the new buffer drives. The new
@@ -104,11 +105,13 @@ proc build_level {nodes fanout max_wire prefix {master ""} {grouping split_point
   }
   set groups [$grouping $nodes [expr {int(ceil([llength $nodes] / double($fanout)))}]]
 
-  # Split each group whose net would be too long
+  # Split each group whose net would be too long, or that is too large
   # Groups in the sparse parts of the die would otherwise load their
   # buffers with far more wire than the dense ones. A net's length is taken
   # as the larger of its half perimeter and 0.8 sqrt(n A), the length of a
-  # Steiner tree over n points spread on an area A.
+  # Steiner tree over n points spread on an area A. Grouping by place alone
+  # gave an upper trunk inverter 9 loads and 0.38 pF, so no group keeps more
+  # than one node over the fanout.
   set limit [expr {$max_wire * $dbu}]
   set next [expr {[tcl::mathfunc::max {*}$groups] + 1}]
   for {set group 0} {$group < $next} {incr group} {
@@ -127,7 +130,7 @@ proc build_level {nodes fanout max_wire prefix {master ""} {grouping split_point
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set wire [expr {max($width + $height, 0.8 * sqrt([llength $members] * double($width) * $height))}]
-    if {$wire <= $limit} continue
+    if {$wire <= $limit && [llength $members] <= $fanout + 1} continue
     foreach index $indices half [split_points $members 2] {
       if {$half} {
         lset groups $index $next
@@ -224,72 +227,61 @@ puts "cts: [llength $sram_pins] SRAM clock pins with leaves of their own"
 set taps [build_level $leaves [lindex $level_fanouts 0] $tap_wire clkinv_core_tap $tap_inverter]
 puts "cts: [llength $taps] taps"
 
-# Build the trunk over the taps and gates, up to a single root
+# Build the trunk over the taps and gates
 # The lane gates hang on the upper trunk, one level above the taps, because
 # a gate, its driver and its leaves take about as long as a lower trunk
 # inverter, a tap and a leaf, and the gates there see the clock's own phase after the root
 # and the upper trunk. The upper trunk groups its nodes by place alone, so
 # that the sparse east of the die gets branches of its own.
 set nodes [build_level $taps [lindex $level_fanouts 1] $trunk_wire clkinv_core_trunk_0 $trunk_inverter]
-set trunk [lmap node $nodes { [lindex $node 2] getInst }]
 puts "cts: lower trunk has [llength $nodes] inverters"
 lappend nodes {*}[lmap gate $core_gates { list {*}[$gate getLocation] [$gate findITerm CLK] }]
-set nodes [build_level $nodes [lindex $level_fanouts 2] inf clkinv_core_trunk_1 $trunk_inverter split_points]
+set nodes [build_level $nodes [lindex $level_fanouts 2] $upper_trunk_wire clkinv_core_trunk_1 $trunk_inverter split_points]
 puts "cts: upper trunk has [llength $nodes] inverters"
 
-# Put the root between the mux and the lane band's trunk
-# The branches over the macro field and the east band are far from the lane
-# band, so they get an inverter of their own beside the mux, in parallel
-# with the root. The root then drives only the short wires into the lane
-# band.
-set field_west [expr {$dbu * 1e9}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set field_west [expr {min($field_west, [[$inst getBBox] xMin])}]
-  }
-}
-set west_nodes [lmap node $nodes { expr {[lindex $node 0] < $field_west ? $node : [continue]} }]
-set east_nodes [lmap node $nodes { expr {[lindex $node 0] < $field_west ? [continue] : $node} }]
-lassign [centre_of $west_nodes] centre_x centre_y
+# Drive every branch from beside the mux
+# The mux drove the root and the east root (0.155 pF, 0.59 ns at ss), and
+# the two roots drove three branches each on one net (0.43 and 0.36 pF,
+# with 0.48 and 0.40 ns of slew), which slowed every level below them
+# (release 1.1 layout, extracted). The mux now drives a single root
+# inverter beside it, and the root drives one clkbuf_16 for each branch,
+# whose inputs load it little, so each branch starts on a net of its own.
 lassign [$core_mux getLocation] mux_x mux_y
-set root_location [list [expr {($centre_x + $mux_x) / 2}] [expr {($centre_y + $mux_y) / 2}]]
-set root [clock_buffer $trunk_inverter clkinv_core_root $root_location]
-drive_pins $root [lmap node $west_nodes { lindex $node 2 }]
+set root [clock_buffer $trunk_inverter clkinv_core_root [list [expr {$mux_x + round(20 * $dbu)}] $mux_y]]
 set pins [list [$root findITerm A]]
-if {[llength $east_nodes]} {
-  set east_root [clock_buffer $trunk_inverter clkinv_core_east [list [expr {$mux_x + round(20 * $dbu)}] $mux_y]]
-  # Repeat the east root's long branches
-  # The east root drove four branches 1.9 to 3.5 mm away on one net, whose
-  # far ends switched with 1.54 ns of slew at ss and 0.4 to 0.7 ns after
-  # the root (release candidate of commit 93a2fe0), and the east branches
-  # became the latest sinks. Each branch gets a clkbuf_16 repeater every
-  # 1,800 um of its distance from the root, placed along the straight line.
-  # A repeater every 1,200 um made the east 0.3 ns later on estimates, and
-  # the balance then took the whole tree that much later.
-  set east_pins {}
-  set repeaters 0
-  foreach node $east_nodes {
-    lassign $node node_x node_y pin
-    set distance [expr {abs($node_x - $mux_x) + abs($node_y - $mux_y)}]
-    set count [expr {int(floor($distance / (1800.0 * $dbu)))}]
-    set load $pin
-    for {set step $count} {$step >= 1} {incr step -1} {
-      set fraction [expr {double($step) / ($count + 1)}]
-      set repeater [clock_buffer $tree_buffer clkbuf_core_east_repeater_$repeaters \
-        [list [expr {round($mux_x + $fraction * ($node_x - $mux_x))}] [expr {round($mux_y + $fraction * ($node_y - $mux_y))}]]]
-      drive_pins $repeater [list $load]
-      set load [$repeater findITerm A]
-      lappend trunk $repeater
-      incr repeaters
-    }
-    lappend east_pins $load
+
+# Repeat the long branches
+# A branch gets a clkbuf_16 repeater for every 1,800 um of its distance from
+# the mux, placed along the straight line. A repeater every 1,200 um made the
+# east 0.3 ns later on estimates, since a repeater costs more than the wire
+# that it splits, and a pair of clkinv_16 in place of each clkbuf_16 was no
+# faster on the global routes.
+set repeaters 0
+set heads {}
+foreach node $nodes {
+  lassign $node node_x node_y pin
+  set distance [expr {abs($node_x - $mux_x) + abs($node_y - $mux_y)}]
+  set count [expr {int(floor($distance / (1800.0 * $dbu)))}]
+  set load $pin
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set repeater [clock_buffer $tree_buffer clkbuf_core_repeater_$repeaters \
+      [list [expr {round($mux_x + $fraction * ($node_x - $mux_x))}] [expr {round($mux_y + $fraction * ($node_y - $mux_y))}]]]
+    drive_pins $repeater [list $load]
+    set load [$repeater findITerm A]
+    incr repeaters
   }
-  drive_pins $east_root $east_pins
-  puts "cts: $repeaters repeaters on the east root's branches"
-  lappend pins [$east_root findITerm A]
-  lappend trunk $east_root
+  lappend heads $load
 }
-puts "cts: root drives [llength $west_nodes] lane band branches, the east root [llength $east_nodes] branches"
+set branch 0
+foreach head $heads {
+  set driver [clock_buffer $tree_buffer clkbuf_core_branch_$branch \
+    [list [expr {$mux_x + round((40 + 10 * $branch) * $dbu)}] [expr {$mux_y + round(2.72 * $dbu)}]]]
+  drive_pins $driver [list $head]
+  drive_pins $root [list [$driver findITerm A]]
+  incr branch
+}
+puts "cts: the root drives $branch branch drivers, $repeaters repeaters on the long branches"
 drive_pins $core_mux $pins
 if {[llength [$core_net getITerms]] != [llength $pins] + 1} {
   error "cts: the core clock mux still drives [expr {[llength [$core_net getITerms]] - [llength $pins] - 1}] pins besides the roots"
@@ -333,16 +325,13 @@ report_clock_slack cts-built
 # tree, 0.74 ns ahead of the latest, in sign-off run 2.
 #
 # The balance is judged on placement estimates with the clock wires taken as
-# met4. On the layout of sign-off run 2, the extracted arrival at the leaves
-# followed such estimates with a spread (standard deviation) of 0.053 ns,
-# against 0.089 ns with the met3 wires of the stock wire model, which makes
-# the long nets of the east branches too slow by up to 0.45 ns. The SRAM
-# leaves there came out 0.11 ns earlier against the register leaves than
-# the estimates said, so an SRAM leaf is judged 0.11 ns early.
+# met4, which followed the extracted arrivals at the leaves more closely than
+# the stock wire model's met3 (spread 0.053 against 0.089 ns, sign-off run 2).
+# It is coarse, and the global route stage balances the leaves again on the
+# routes themselves.
 set pad_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
 set pad_delay 0.28
 set allowed_spread 0.20
-set sram_leaf_offset 0.11
 set_wire_rc -clock -layer met4
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
@@ -368,13 +357,12 @@ proc latest_leaf {tap} {
   return $latest
 }
 proc own_arrival {leaf} {
-  global slow_corner sram_leaf_offset
+  global slow_corner
   set found [arrivals [get_pins [string map {\\ {}} [$leaf getName]]/X] max rise]
   if {![dict exists $found clk_core $slow_corner]} {
     error "cts: no clk_core arrival at [$leaf getName]"
   }
-  set arrival [dict get $found clk_core $slow_corner]
-  expr {[string match clkbuf_sram_* [$leaf getName]] ? $arrival - $sram_leaf_offset : $arrival}
+  dict get $found clk_core $slow_corner
 }
 set sram_leaves {}
 foreach iterm $sram_pins {
@@ -470,6 +458,34 @@ detailed_placement
 clear_channels
 check_placement -verbose
 puts "cts: placement is legal"
+
+# Space the clock trunk and the lane tree roots on met3 and met4
+# The rule takes the place of the tree builder's own on the lane trees, and
+# it keeps the default width and the default spacing on li1 to met2. A
+# router that reads the routed database again, as the ECO stage does, marks
+# the builder's double spacing at the pins on li1 to met2 and the jogs of a
+# met3 wire twice as wide, and its repair of those markers left every trunk
+# net of twice the width open (sign-off run 2).
+create_ndr -name clock_trunk \
+  -width {li1 0.17 met1 0.14 met2 0.14 met3 0.3 met4 0.3 met5 1.6} \
+  -spacing {li1 0.17 met1 0.14 met2 0.14 met3 0.6 met4 0.6 met5 1.6}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set spaced_nets [list $core_net]
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkinv_core_(root|trunk)|clkbuf_core_(branch|repeater))} [$inst getName]]} {
+    lappend spaced_nets [[output_iterm $inst] getNet]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend spaced_nets $net
+  }
+}
+set spaced_nets [lsort -unique $spaced_nets]
+foreach net $spaced_nets {
+  $net setNonDefaultRule $trunk_rule
+}
+puts "cts: [llength $spaced_nets] trunk and lane root nets spaced on met3 and met4"
 write_db $build_dir/7_cts.odb
 
 # Report the trees and the slack

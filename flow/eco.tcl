@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/legalize.tcl
+source flow/clock_tree.tcl
 
 # ECO settings
 set eco_threads 4
@@ -13,6 +14,7 @@ set eco_antenna_rounds 3
 set eco_near_limit 3
 set eco_near_margin 15
 set eco_constraints {
+  clock {constraints/func.sdc constraints/func_scan.sdc}
   func {constraints/func.sdc constraints/func_scan.sdc}
   shift {constraints/shift.sdc}
 }
@@ -224,28 +226,24 @@ proc hold_clock_inputs {net} {
   return $held
 }
 set held {}
-foreach port [get_ports [dict get {func scan_clk shift {clk_core rxclk[*]}} $mode]] {
+foreach port [get_ports [dict get {clock scan_clk func scan_clk shift {clk_core rxclk[*]}} $mode]] {
   lappend held {*}[hold_clock_inputs [[$block findBTerm [get_full_name $port]] getNet]]
 }
 puts "$stage: [llength $held] nets and buffers of the other mode's clock inputs held"
+
+# Count the clock nets that keep their spaced rule
+set spaced 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr spaced
+  }
+}
+puts "$stage: $spaced clock nets keep their spaced rule and routes"
 
 # Repair the mode's misses
 # Shift mode repairs hold only. Its misses are functional D paths between
 # the lane and core trees, which capture data in shift mode too, so they get
 # delay cells rather than an exception.
-# Route the clock trunk again without its wide and spaced rule
-# The detailed router left every net with the rule open (12 nets, the core
-# clock's root among them, in sign-off run 2), so each such net loses the
-# rule and its wires, and is routed again with the others.
-set trunk_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    dict set trunk_nets [$net getName] 1
-  }
-}
-puts "$stage: [dict size $trunk_nets] trunk nets to be routed again without the non-default rule"
-
 if {$mode eq "func"} {
   set near_pins [near_limit_pins]
 }
@@ -279,7 +277,31 @@ if {$mode eq "func"} {
   repair_near_limit_pins $near_pins
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
 }
-repair_timing -hold -hold_margin $hold_margin
+if {$mode eq "clock"} {
+  # Balance the core tree's leaves on the extracted wires
+  # The global route stage balanced them on its own estimates, which put
+  # the extracted sinks of a layout up to 0.2 ns off in either direction.
+  # The resizer legalizes each new delay buffer with the detailed placer,
+  # which stops on a division by zero until it has run once in the session,
+  # so it runs first with every cell locked.
+  set dbu [$block getDefUnits]
+  set pad_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  report_leaf_spread "$stage: extracted"
+  balance_leaves "$stage: balance" e 0.3
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 # Legalize the new and resized cells and the tie cells
 # Every other placed cell is locked, so the legalizer and the channel
@@ -341,7 +363,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   set name [$net getName]
   set pins [net_pins $net]
-  set stale [expr {![dict exists $connected $name] || [dict get $connected $name] ne $pins || [dict exists $trunk_nets $name]}]
+  set stale [expr {![dict exists $connected $name] || [dict get $connected $name] ne $pins}]
   foreach pin $pins {
     if {[dict exists $moved [lindex $pin 0]]} {
       set stale 1

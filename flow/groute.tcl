@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/legalize.tcl
+source flow/clock_tree.tcl
 set_thread_count $groute_threads
 
 open_database $build_dir/8_shift.odb
@@ -17,6 +18,32 @@ global_route -congestion_report_file $build_dir/9_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_slack groute-first
 report_worst_slack -min -digits 3
+
+# Balance the core tree's leaves on the global routes
+# The tree stage balanced them on placement estimates, whose error grows
+# with a net's length, so the leaves are balanced again here on their own
+# routes, in two rounds, before any repair. Each round routes its changes
+# before the next one reads the arrivals.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set pad_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
+set balance_rounding 0.25
+set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+# The resizer legalizes each new delay buffer with the detailed placer,
+# which stops on a division by zero (signal 8) until it has run once in the
+# session, so it runs first on the legal placement.
+detailed_placement
+report_leaf_spread groute-built
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  balance_leaves "groute: balance round $round" g$round $balance_rounding
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_leaf_spread "groute: balance round $round"
+}
+report_clock_slack groute-balanced
 
 # Repair slew, capacitance and timing on the global routes
 # Long nets get buffers before antenna repair, so that no diode loads a
@@ -38,8 +65,6 @@ set_case_analysis 0 [get_ports {scan_mode scan_en}]
 # buffer weaker than buf_8 that drives an SRAM input becomes a buf_8, and
 # any other driver of a net longer than 300 um into an SRAM gets a buf_8
 # beside it.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set strong_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
 set upsized 0
 set inserted 0
@@ -89,8 +114,6 @@ foreach inst [$block getInsts] {
 puts "groute: $strengthened repeaters on long nets made buf_4"
 repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -global -left $place_pad -right $place_pad
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 detailed_placement
 clear_channels
 global_route -end_incremental -congestion_report_file $build_dir/9_groute_congestion_repaired.rpt

@@ -9,8 +9,8 @@ source scripts/layout_timing.tcl
 proc level_of {name master} {
   if {[string match *u_core_clock_mux.u_mux $name]} { return 1_mux }
   if {$name eq "clkinv_core_root"} { return 2_root }
-  if {$name eq "clkinv_core_east"} { return 2_east }
-  if {[string match clkbuf_core_east_repeater_* $name]} { return 2_east_repeater }
+  if {[string match clkbuf_core_branch_* $name]} { return 2_branch }
+  if {[string match clkbuf_core_repeater_* $name]} { return 2_repeater }
   if {[string match clkinv_core_trunk_1_* $name]} { return 3_trunk_1 }
   if {[string match clkinv_core_trunk_0_* $name]} { return 3_trunk_0 }
   if {[string match clkinv_core_tap_* $name]} { return 4_tap }
