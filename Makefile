@@ -53,7 +53,7 @@ $(FLOW)/cts.hash: flow/cts.tcl flow/clock_tree.tcl $(FLOW_SCRIPTS) constraints/f
 	$(stamp)
 $(FLOW)/shift.hash: flow/shift.tcl $(FLOW_SCRIPTS) constraints/shift.sdc $(FLOW)/7_cts.odb FORCE
 	$(stamp)
-$(FLOW)/groute.hash: flow/groute.tcl flow/clock_tree.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/8_shift.odb FORCE
+$(FLOW)/groute.hash: flow/groute.tcl flow/clock_tree.tcl flow/sram_inputs.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/8_shift.odb FORCE
 	$(stamp)
 $(FLOW)/groute_shift.hash: flow/groute_shift.tcl $(FLOW_SCRIPTS) constraints/shift.sdc $(FLOW)/9_groute.odb FORCE
 	$(stamp)

@@ -3,6 +3,7 @@ source flow/settings.tcl
 source flow/load.tcl
 source flow/legalize.tcl
 source flow/clock_tree.tcl
+source flow/sram_inputs.tcl
 set_thread_count $groute_threads
 
 open_database $build_dir/8_shift.odb
@@ -56,43 +57,12 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
-# Drive the SRAM inputs with strong buffers
-# The SRAM views carry a small gate area on every input pin, so antenna
-# repair at routing loads a long net into an SRAM with up to 15 diodes,
-# which no repair before sign-off sees. Behind a buf_2 across the macro
-# field that gave 1.576 ns of slew at ss (sign-off run 2), and a register
-# driving 515 um straight into an SRAM gave 1.58 ns (clock tree 19). Each
-# buffer weaker than buf_8 that drives an SRAM input becomes a buf_8, and
-# any other driver of a net longer than 300 um into an SRAM gets a buf_8
-# beside it.
-set strong_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
-set upsized 0
-set inserted 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set master [[[$driver getInst] getMaster] getName]
-      set box [$net getTermBBox]
-      if {[regexp {__buf_[124]$} $master]} {
-        replace_cell [get_cells [string map {\\ {}} [[$driver getInst] getName]]] $strong_buffer
-        incr upsized
-      } elseif {![regexp {__buf_(8|12|16)$} $master] && [$box dx] + [$box dy] > 300 * $dbu} {
-        set loads [lmap load [$net getITerms] { expr {[$load isOutputSignal] ? [continue] :
-          [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]} }]
-        lassign [[$driver getInst] getLocation] x y
-        insert_buffer -buffer_cell $strong_buffer -load_pins $loads \
-          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.72}]] \
-          -buffer_name sram_input_buffer -net_name sram_input_net
-        incr inserted
-      }
-    }
-  }
-}
-puts "groute: $upsized buffers that drive SRAM inputs made buf_8, $inserted buf_8 put beside other drivers"
+# Drive the SRAM inputs from beside their pins
+# The SRAM view's input slew table ends at 0.04 ns, and a long net into an
+# SRAM input collects antenna diodes at routing, which gave up to 1.43 ns of
+# slew at ss on the release 1.1 layout. Each input gets a strong buffer
+# beside its pin unless its whole net is already short.
+drive_sram_inputs
 
 # Strengthen the weak repeaters on long nets
 # The repeaters that repair puts on long nets at placement are mostly buf_2,

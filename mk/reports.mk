@@ -7,7 +7,7 @@ PARASITICS ?= spef
 LAYOUT_TIMING := ODB=$(ODB) SPEF_DIR=$(SPEF_DIR) PARASITICS=$(PARASITICS) $(OPENROAD)
 LAYOUT_TIMING_SCRIPTS := flow/settings.tcl flow/load.tcl scripts/layout_timing.tcl
 
-.PHONY: gray-report gray-report-fails clock-report clock-report-fails clock-levels sram-pin-slew
+.PHONY: gray-report gray-report-fails clock-report clock-report-fails clock-levels sram-pin-slew sram-pin-slew-fails
 
 # Run a report and keep its log
 define run_report
@@ -25,7 +25,7 @@ clock-report: scripts/clock_report.tcl $(LAYOUT_TIMING_SCRIPTS)
 clock-levels: scripts/clock_levels.tcl $(LAYOUT_TIMING_SCRIPTS)
 	$(call run_report,clock_levels)
 
-# Slew at every SRAM input against the view's 0.04 ns, which judges nothing
+# Slew at every SRAM input against the design limit of 0.3 ns
 sram-pin-slew: scripts/sram_pin_slew.tcl $(LAYOUT_TIMING_SCRIPTS)
 	$(call run_report,sram_pin_slew)
 
@@ -52,4 +52,15 @@ clock-report-fails: scripts/clock_report.tcl $(LAYOUT_TIMING_SCRIPTS)
 	  echo "clock_report failed the core clock skew limit of 1 ps, as it must"; \
 	else \
 	  tail -5 $(REPORTS)/clock_report_fails.log; echo "clock_report ended without judging the core clock skew"; exit 1; \
+	fi
+
+sram-pin-slew-fails: scripts/sram_pin_slew.tcl $(LAYOUT_TIMING_SCRIPTS)
+	@mkdir -p $(REPORTS)
+	@if REPORT=$(REPORTS)/sram_pin_slew_fails.rpt SRAM_SLEW_LIMIT=0.001 $(LAYOUT_TIMING) scripts/sram_pin_slew.tcl \
+	    > $(REPORTS)/sram_pin_slew_fails.log 2>&1; then \
+	  echo "sram_pin_slew passed an SRAM input slew limit of 1 ps"; exit 1; \
+	elif grep "FAIL .* SRAM inputs over 0.001 ns" $(REPORTS)/sram_pin_slew_fails.log; then \
+	  echo "sram_pin_slew failed the SRAM input slew limit of 1 ps, as it must"; \
+	else \
+	  tail -5 $(REPORTS)/sram_pin_slew_fails.log; echo "sram_pin_slew ended without judging the SRAM inputs"; exit 1; \
 	fi
