@@ -709,23 +709,26 @@ corner (sign-off run 1).
      - what it drives
    * - mux
      - ``sky130_fd_sc_hd__mux2_8``, beside the pin
-     - the root, and the east root beside it
-   * - root, east root
-     - ``sky130_fd_sc_hd__clkinv_16``
-     - the upper trunk of the lane band, and of the macro field and east band
-   * - east repeater
+     - the root
+   * - root
+     - ``sky130_fd_sc_hd__clkinv_16``, beside the mux
+     - one branch driver for each upper trunk inverter
+   * - branch driver
+     - ``sky130_fd_sc_hd__clkbuf_16``, beside the mux
+     - one upper trunk inverter, or the first repeater of its branch
+   * - repeater
      - ``sky130_fd_sc_hd__clkbuf_16``
-     - one for every 1,800 um of an east branch's distance from the root
+     - one for every 1,800 um of a branch's distance from the mux
    * - upper trunk
      - ``sky130_fd_sc_hd__clkinv_16``
-     - up to 4 lower trunk inverters and lane core clock gates
+     - up to 3 lower trunk inverters and lane core clock gates
    * - lane core clock gate, gate driver
      - ``sky130_fd_sc_hd__sdlclkp_4``, then a ``sky130_fd_sc_hd__clkbuf_16``
        beside it
      - the gate's leaves
    * - lower trunk
      - ``sky130_fd_sc_hd__clkinv_16``
-     - up to 5 taps
+     - up to 4 taps
    * - tap
      - ``sky130_fd_sc_hd__clkinv_8``
      - up to 8 leaves
@@ -736,26 +739,35 @@ corner (sign-off run 1).
 The registers are split into regions of about 500 and each region into
 leaf clusters, and every upper level groups the nodes below it into groups
 of nearly equal size around their centres, with a buffer at the centre.
-Groups whose net would be longer than 450 um (leaves), 600 um (taps) or
-1,200 um (lower trunk) are split, so the sparse macro field and east band
-get lighter nets than the dense lane band. The four inverting levels
-cancel, so every register and gate sees the clock's own phase. Each lane
-core clock gate is placed at the centre of its registers, hangs on the upper
-trunk and drives one ``clkbuf_16`` beside it, which drives the gate's
+Groups whose net would be longer than 450 um (leaves), 600 um (taps),
+1,000 um (lower trunk) or 1,500 um (upper trunk), or that hold more than one
+node over their level's fanout, are split, so the sparse macro field and
+east band get lighter nets than the dense lane band. The four inverting
+levels cancel, so every register and gate sees the clock's own phase. Each
+lane core clock gate is placed at the centre of its registers, hangs on the
+upper trunk and drives one ``clkbuf_16`` beside it, which drives the gate's
 leaves, since the gate, its driver and its leaves take about as long as a
 lower trunk inverter, a tap and a leaf. Each SRAM clock pin has a leaf
-beside it, grouped under the taps with the register leaves. The trunk is
-routed with the default rule, because the detailed router left every trunk
-net with a rule of twice the width and spacing open (sign-off run 2).
+beside it, grouped under the taps with the register leaves.
 
-After the tree is built it is balanced at the slow corner on placement
-estimates with the clock wires taken as met4, which followed the extracted
-arrivals more closely than the stock met3 wires (run record Clock trees 1
-to 21). Each tap, gate or SRAM leaf whose leaves switch more than 0.20 ns
-ahead of the latest leaf gets delay buffers (``sky130_fd_sc_hd__clkbuf_8``,
-about 0.28 ns each) ahead of it, an SRAM leaf being judged 0.11 ns early.
-Then, in two rounds, each leaf more than half a delay buffer below a band
-of 0.10 ns under the latest leaf gets delay buffers of its own.
+The mux drives only the root beside it, and the root only the branch
+drivers, whose inputs are small, so every branch starts on a net of its own
+and no level above the trunk drives more than one long net. The trunk, the
+branch drivers and repeaters, and the roots of the lane trees are routed
+with a rule of double spacing at default width on met3 and met4, and the
+default rule on li1 to met2, where the cells' clock pins are.
+
+The tree is balanced at the slow corner on better wires at each stage: in
+two rounds on placement estimates with the clock wires taken as met4, in two
+rounds on the global routes, and once on the extracted wires of the routed
+layout in the first ECO round. Each time every leaf is judged by the middle of its
+sinks' arrivals. The target is the latest arrival that a leaf can reach once
+its own delay buffers (``sky130_fd_sc_hd__clkbuf_8``, about 0.27 ns each)
+are taken away, so the insertion delay is what the slowest branch needs.
+Each leaf then gets the number of delay buffers that brings it nearest the
+target from below, which may mean taking some of its own away. The delay
+buffers that all leaves of a tap or gate driver need go ahead of it instead,
+one for up to eight leaves.
 
 The constraints are read again once the trees exist, so that the uplink
 budget counts from the mean clock arrival, and setup and hold are then

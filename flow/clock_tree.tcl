@@ -275,53 +275,110 @@ proc report_leaf_spread {label} {
 }
 
 # Balance the leaves on the current parasitics
-# Each leaf is judged by the middle of its sinks' arrivals. Taking away the
-# delay buffers of its own chain gives the earliest that a leaf can switch,
-# and the latest of those is the target, so the insertion delay is no more
-# than the tree needs. Every leaf then gets the number of delay buffers that
-# brings it nearest the target from below. The delay of a buffer is the
-# mean of the delay buffers on this layout.
+# Each leaf is judged by the middle of its sinks' arrivals. Taking away every
+# delay buffer of its own chain and of its tap's chain gives the earliest that
+# a leaf can switch, and the latest of those is the target, so the insertion
+# delay is no more than the tree needs. Every leaf then gets the number of
+# delay buffers that brings it nearest the target from below. Those that all
+# leaves of a tap or gate driver need stand ahead of it, one for up to eight
+# leaves, and the rest in each leaf's own chain, which may mean taking some
+# away. The delay of a buffer is the mean of the delay buffers on this
+# layout, or 0.28 ns at ss while there are fewer than ten.
 proc balance_leaves {label name_tag rounding} {
   global dbu pad_buffer
+  set block [ord::get_db_block]
   report_worst_slack -max -digits 3
   set pad_delays {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[string match clkbuf_pad_* [$inst getName]]} {
       lappend pad_delays [expr {[slow_arrival [$inst findITerm X]] - [slow_arrival [$inst findITerm A]]}]
     }
   }
-  if {[llength $pad_delays] < 10} {
-    error "$label: only [llength $pad_delays] delay buffers to measure"
+  set pad_delay 0.28
+  if {[llength $pad_delays] >= 10} {
+    set pad_delay [expr {[tcl::mathop::+ {*}$pad_delays] / double([llength $pad_delays])}]
   }
-  set pad_delay [expr {[tcl::mathop::+ {*}$pad_delays] / double([llength $pad_delays])}]
-  set earliest [dict create]
+
+  # Find each leaf's chain, its tap and the tap's chain
+  set leaves [dict create]
+  set children [dict create]
   dict for {name times} [leaf_sink_times] {
+    set leaf [$block findInst $name]
+    set chain [leaf_pads $leaf]
+    set head [expr {[llength $chain] ? [[lindex $chain end] findITerm A] : [$leaf findITerm A]}]
+    set parent ""
+    foreach iterm [[$head getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [[$iterm getInst] getName]
+      }
+    }
     set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-    set pads [leaf_pads [[ord::get_db_block] findInst $name]]
-    dict set earliest $name [list [expr {$middle - [llength $pads] * $pad_delay}] $pads]
+    dict set leaves $name [dict create middle $middle chain $chain parent $parent]
+    dict lappend children $parent $name
   }
-  set target [tcl::mathfunc::max {*}[lmap entry [dict values $earliest] { lindex $entry 0 }]]
+  set parent_chains [dict create]
+  dict for {parent names} $children {
+    set inst [$block findInst $parent]
+    if {$inst eq "NULL" || [$inst findITerm A] eq "NULL"} continue
+    set loads [llength [lmap iterm [[[output_iterm $inst] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : 1} }]]
+    if {$loads == [llength $names]} {
+      dict set parent_chains $parent [leaf_pads $inst]
+    }
+  }
+
+  # Count the delay buffers that each leaf needs in all
+  set earliest {}
+  dict for {name leaf} $leaves {
+    set pads [llength [dict get $leaf chain]]
+    if {[dict exists $parent_chains [dict get $leaf parent]]} {
+      incr pads [llength [dict get $parent_chains [dict get $leaf parent]]]
+    }
+    dict set leaves $name earliest [expr {[dict get $leaf middle] - $pads * $pad_delay}]
+    lappend earliest [dict get $leaves $name earliest]
+  }
+  set target [tcl::mathfunc::max {*}$earliest]
+  set wanted [dict create]
+  dict for {name leaf} $leaves {
+    dict set wanted $name [expr {max(0, int(floor(($target - [dict get $leaf earliest]) / $pad_delay + $rounding)))}]
+  }
+
+  # Set the chains ahead of the taps, then each leaf's own
   set added 0
-  set removed {}
-  dict for {name entry} $earliest {
-    lassign $entry time pads
-    set count [expr {max(0, int(floor(($target - $time) / $pad_delay + $rounding)))}]
-    if {$count < [llength $pads]} {
-      lappend removed {*}[lmap pad [lrange $pads 0 [expr {[llength $pads] - $count - 1}]] { $pad getName }]
-      continue
-    }
-    lassign [[[ord::get_db_block] findInst $name] getLocation] x y
-    for {set pad [llength $pads]} {$pad < $count} {incr pad} {
-      set pad_name "clkbuf_pad_[string map {\\ {} [ _ ] _ . _} $name]_${name_tag}_$pad"
-      insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [string map {\\ {}} $name]/A] \
-        -location [list [expr {$x / double($dbu) - 6.0 * ($pad + 1)}] [expr {$y / double($dbu)}]] \
-        -buffer_name $pad_name -net_name ${pad_name}_out
-      incr added
+  set removed 0
+  dict for {parent chain} $parent_chains {
+    set names [dict get $children $parent]
+    set common [tcl::mathfunc::min {*}[lmap name $names { dict get $wanted $name }]]
+    lassign [set_chain $parent $chain $common $name_tag] more fewer
+    incr added $more
+    incr removed $fewer
+    foreach name $names {
+      dict set wanted $name [expr {[dict get $wanted $name] - $common}]
     }
   }
-  foreach name $removed {
-    bypass_buffer [[ord::get_db_block] findInst $name]
+  dict for {name leaf} $leaves {
+    lassign [set_chain $name [dict get $leaf chain] [dict get $wanted $name] $name_tag] more fewer
+    incr added $more
+    incr removed $fewer
   }
   puts [format "%s: target %.3f ns, delay buffer %.3f ns, %d delay buffers added, %d taken out" $label \
-    $target $pad_delay $added [llength $removed]]
+    $target $pad_delay $added $removed]
+}
+
+# Bring the chain of delay buffers ahead of a cell to a given length
+# The buffers nearest the cell are taken out first, and new ones are put in
+# beside it.
+proc set_chain {name chain count name_tag} {
+  global dbu pad_buffer
+  set block [ord::get_db_block]
+  foreach pad [lrange $chain 0 [expr {[llength $chain] - $count - 1}]] {
+    bypass_buffer $pad
+  }
+  lassign [[$block findInst $name] getLocation] x y
+  for {set pad [llength $chain]} {$pad < $count} {incr pad} {
+    set pad_name "clkbuf_pad_[string map {\\ {} [ _ ] _ . _} $name]_${name_tag}_$pad"
+    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [string map {\\ {}} $name]/A] \
+      -location [list [expr {$x / double($dbu) - 6.0 * ($pad + 1)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $pad_name -net_name ${pad_name}_out
+  }
+  list [expr {max(0, $count - [llength $chain])}] [expr {max(0, [llength $chain] - $count)}]
 }

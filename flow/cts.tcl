@@ -316,132 +316,20 @@ read_tree_constraints $sdc_func
 estimate_parasitics -placement
 report_clock_slack cts-built
 
-# Balance the taps that reach their leaves early
-# Each tap whose leaves switch more than the spread below the latest leaf
-# at the slow corner gets delay buffers ahead of it, about 0.28 ns each.
-# An SRAM's leaf drives its one clock pin and is faster than the register
-# leaves under the same tap: it is judged by its own output and gets delay
-# buffers of its own. The SRAM clock pins were the earliest sinks of the
-# tree, 0.74 ns ahead of the latest, in sign-off run 2.
-#
-# The balance is judged on placement estimates with the clock wires taken as
-# met4, which followed the extracted arrivals at the leaves more closely than
-# the stock wire model's met3 (spread 0.053 against 0.089 ns, sign-off run 2).
-# It is coarse, and the global route stage balances the leaves again on the
-# routes themselves.
+# Balance the leaves on placement estimates
+# The clock wires are taken as met4, which followed the extracted arrivals
+# at the leaves more closely than the stock wire model's met3 (spread 0.053
+# against 0.089 ns, sign-off run 2). The balance here is coarse, and the
+# global route stage balances the leaves again on the routes themselves.
+# Each round reads the arrivals that the last one left.
 set pad_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
-set pad_delay 0.28
-set allowed_spread 0.20
 set_wire_rc -clock -layer met4
 estimate_parasitics -placement
-report_worst_slack -max -digits 3
-proc latest_leaf {tap} {
-  global slow_corner
-  set latest 0.0
-  foreach iterm [[[output_iterm $tap] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[string match clkbuf_gate_drive_* [[$iterm getInst] getName]]} {
-      set latest [expr {max($latest, [latest_leaf [$iterm getInst]])}]
-      continue
-    }
-    if {[string match clkbuf_sram_* [[$iterm getInst] getName]]} {
-      set latest [expr {max($latest, [own_arrival [$iterm getInst]])}]
-      continue
-    }
-    set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[expr {[string match *sdlclkp* [[[$iterm getInst] getMaster] getName]] ? "GCLK" : "X"}]]
-    set found [arrivals $pin max rise]
-    if {[dict exists $found clk_core $slow_corner]} {
-      set latest [expr {max($latest, [dict get $found clk_core $slow_corner])}]
-    }
-  }
-  return $latest
-}
-proc own_arrival {leaf} {
-  global slow_corner
-  set found [arrivals [get_pins [string map {\\ {}} [$leaf getName]]/X] max rise]
-  if {![dict exists $found clk_core $slow_corner]} {
-    error "cts: no clk_core arrival at [$leaf getName]"
-  }
-  dict get $found clk_core $slow_corner
-}
-set sram_leaves {}
-foreach iterm $sram_pins {
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      lappend sram_leaves [$driver getInst]
-    }
-  }
-}
-set branches [concat [lmap tap $taps { [lindex $tap 2] getInst }] $core_gates $sram_leaves]
-set latest [dict create]
-foreach branch $branches {
-  dict set latest [$branch getName] [expr {[string match clkbuf_sram_* [$branch getName]] ? [own_arrival $branch] : [latest_leaf $branch]}]
-}
-set target [expr {[tcl::mathfunc::max {*}[dict values $latest]] - $allowed_spread}]
-set padded 0
-set pads_of [dict create]
-foreach branch $branches {
-  set count [expr {int(floor(($target - [dict get $latest [$branch getName]]) / $pad_delay + 0.5))}]
-  # An SRAM leaf's tap may have delay buffers already, which delay the leaf too
-  if {[string match clkbuf_sram_* [$branch getName]]} {
-    foreach iterm [[[$branch findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [dict exists $pads_of [[$iterm getInst] getName]]} {
-        set count [expr {$count - [dict get $pads_of [[$iterm getInst] getName]]}]
-      }
-    }
-  }
-  dict set pads_of [$branch getName] [expr {max($count, 0)}]
-  set input [expr {[$branch findITerm CLK] ne "NULL" && [$branch findITerm GCLK] ne "NULL" ? "CLK" : "A"}]
-  lassign [$branch getLocation] x y
-  for {set pad 0} {$pad < $count} {incr pad} {
-    set name "clkbuf_pad_[string map {\\ {} [ _ ] _ . _} [$branch getName]]_$pad"
-    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [string map {\\ {}} [$branch getName]]/$input] \
-      -location [list [expr {$x / double($dbu) - 6.0 * ($pad + 1)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_out
-    incr padded
-  }
-}
-puts [format "cts: %d delay buffers ahead of early taps, gates and SRAM leaves, latest leaf %.3f ns" $padded [expr {$target + $allowed_spread}]]
-detailed_placement
-estimate_parasitics -placement
-
-# Balance the leaves that are still early
-# A tap's leaves differ by their loads and wires, and a leaf of a few pins
-# switched up to 0.5 ns ahead of the latest leaf on placement estimates
-# (clock tree 14). Each leaf more than half a delay buffer below a band of
-# 0.10 ns under the latest leaf gets delay buffers of its own. A delay
-# buffer loads its tap less than the leaf that it replaces there, which
-# makes the leaf's neighbours earlier, so the leaves are read again and
-# balanced once more (clock tree 18). The arrivals are read from the timing
-# graph, which the report brings up to date after the new buffers.
-proc leaf_arrivals {} {
-  set found [dict create]
-  report_worst_slack -max -digits 3
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clkbuf_(core_leaf|gated|sram)_} [$inst getName]]} {
-      dict set found [$inst getName] [own_arrival $inst]
-    }
-  }
-  return $found
-}
-set leaf_spread 0.10
-set leaf_arrival [leaf_arrivals]
-set target [expr {[tcl::mathfunc::max {*}[dict values $leaf_arrival]] - $leaf_spread}]
 for {set round 1} {$round <= 2} {incr round} {
-  set leaf_padded 0
-  dict for {name arrival} $leaf_arrival {
-    set count [expr {int(floor(($target - $arrival) / $pad_delay + 0.5))}]
-    lassign [[$block findInst $name] getLocation] x y
-    for {set pad 0} {$pad < $count} {incr pad} {
-      set pad_name "clkbuf_pad_[string map {\\ {} [ _ ] _ . _} $name]_${round}_$pad"
-      insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins [string map {\\ {}} $name]/A] \
-        -location [list [expr {$x / double($dbu) - 6.0 * ($pad + $round)}] [expr {$y / double($dbu)}]] -buffer_name $pad_name -net_name ${pad_name}_out
-      incr leaf_padded
-    }
-  }
-  puts [format "cts: round %d, %d delay buffers ahead of early leaves, latest leaf %.3f ns" $round $leaf_padded [expr {$target + $leaf_spread}]]
+  balance_leaves "cts: balance round $round" c$round 0.5
   detailed_placement
   estimate_parasitics -placement
-  set leaf_arrival [leaf_arrivals]
+  report_leaf_spread "cts: balance round $round"
 }
 read_wire_model
 estimate_parasitics -placement
