@@ -282,8 +282,9 @@ proc report_leaf_spread {label} {
 # delay buffers that brings it nearest the target from below. Those that all
 # leaves of a tap or gate driver need stand ahead of it, one for up to eight
 # leaves, and the rest in each leaf's own chain, which may mean taking some
-# away. The delay of a buffer is the mean of the delay buffers on this
-# layout, or 0.28 ns at ss while there are fewer than ten.
+# away. Antenna diodes on a tap's net do not count as its loads. The delay
+# of a buffer is the mean of the delay buffers on this layout, or 0.28 ns at
+# ss while there are fewer than ten.
 proc balance_leaves {label name_tag rounding} {
   global dbu pad_buffer
   set block [ord::get_db_block]
@@ -320,7 +321,9 @@ proc balance_leaves {label name_tag rounding} {
   dict for {parent names} $children {
     set inst [$block findInst $parent]
     if {$inst eq "NULL" || [$inst findITerm A] eq "NULL"} continue
-    set loads [llength [lmap iterm [[[output_iterm $inst] getNet] getITerms] { expr {[$iterm isOutputSignal] ? [continue] : 1} }]]
+    set loads [llength [lmap iterm [[[output_iterm $inst] getNet] getITerms] {
+      expr {[$iterm isOutputSignal] || [string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? [continue] : 1}
+    }]]
     if {$loads == [llength $names]} {
       dict set parent_chains $parent [leaf_pads $inst]
     }
