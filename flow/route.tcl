@@ -15,10 +15,13 @@ detailed_route \
   -output_drc $build_dir/10_route_drc.rpt -verbose 1
 
 # Repair the antennas that the detailed routes still break
-# Each round adds diodes and routes their nets again.
+# Each round adds diodes and routes their nets again. On detailed routes the
+# repair takes one iteration a round, as the tool asks (GRT-0121): with five,
+# its third incremental global route stopped on the sorted netlist's layout
+# with GRT-0232 (routing congestion too high) after 149 diodes.
 for {set round 1} {$round <= 3 && [check_antennas -report_file $build_dir/10_route_antenna.rpt]} {incr round} {
   puts "route: antenna repair, round $round"
-  repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   detailed_route \
     -output_drc $build_dir/10_route_drc.rpt -verbose 1
 }
