@@ -283,9 +283,13 @@ if {$mode eq "clock"} {
   # the extracted sinks of a layout up to 0.2 ns off in either direction.
   # The resizer legalizes each new delay buffer with the detailed placer,
   # which stops on a division by zero until it has run once in the session,
-  # so it runs first with every cell locked.
+  # so it runs first with every cell locked. The tie cells' padding is set
+  # ahead of that run: set only later, the round left a delay buffer beside
+  # a tie cell on the 45,078-cell netlist's layout, which the final
+  # placement check failed (DPL-0011).
   set dbu [$block getDefUnits]
   set pad_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
+  set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -250,6 +250,34 @@ command.
      - 0
      - 0
      - 639,043, 48.3%
+   * - clock tree 26, routed trial on sign-off run 4's stitched placement (sorted netlist)
+     - flow of ``86c18b7``
+     - GDS, timing and clocks checks: 8 passed
+     - +0.080
+     - 0
+     - +0.053
+     - 0
+     - 0 router markers
+     - not read
+   * - clock tree 26, routed trial on sign-off run 3's stitched placement (45,078 cells)
+     - flow of ``86c18b7``
+     - GDS, timing and clocks checks: 8 passed
+     - +0.019
+     - 0
+     - +0.052
+     - 0
+     - 0 router markers
+     - not read
+   * - sign-off run 6 attempt and its clean checkout (sorted netlist)
+     - ``bd06e82``
+     - detailed route stopped (GRT-0232 in the first antenna round)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not finished
+     - not read
+@@ROWS@@
 
 Records:
 
@@ -263,3 +291,5 @@ Records:
 - Sign-off run 2: the designed core clock tree (``signoff-2.rst``)
 - Release 1.0: the release run, release candidate 1 and the routed trials of clock tree 19 (``release-1.rst``)
 - Sign-off runs 3 to 5: the last misses and a repeatable synthesis (``signoff-3.rst``)
+- Clock trees 22 to 29: a tree balanced on its own layout (``clock-tree-2.rst``)
+- Release 1.2: one netlist from every checkout, and a core tree balanced on its own layout (``release-2.rst``)
