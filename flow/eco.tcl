@@ -417,11 +417,6 @@ for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas -report_file
   puts "$stage: antenna repair, round $round"
   set locked [lock_cells {}]
   repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
-  # Legalize the new diodes again, since the repair put one beside a tie
-  # cell inside its padding on the 45,078-cell netlist's layout, which the
-  # final placement check failed (DPL-0011).
-  set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
-  detailed_placement
   unlock_cells $locked
   route_changes $::env(ECO_REPORTS)/drc_$mode.rpt
 }
