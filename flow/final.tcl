@@ -23,6 +23,16 @@ puts "final: $renamed nets renamed apart from their cells"
 # to the wires over them.
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 filler_placement $fill_cells
+
+# Release the held cells before joining the supplies
+# global_connect skips a cell marked dont_touch (ODB-0383), which left the
+# supply pins of the 311 SRAM input buffers on no net. No repair follows
+# this stage, so the hold is no longer needed.
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 check_placement -verbose
 puts "final: rows filled"

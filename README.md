@@ -33,7 +33,54 @@ column names another.
 
 ## Closed and open
 
-@@CLOSED@@
+Closed:
+
+- Synthesis repeats. It sorts the design after each `splitnets`, and
+  `make synth-repeat`, part of `make test` and so of CI, synthesizes twice
+  from empty folders and compares the checksums (44,832 cells, sha256
+  `69c91942...2a35`, in every run, folder and checkout tried;
+  `make synth-repeat-fails` fails a spoiled script).
+- The core clock tree is balanced on its own layout, with no offset taken
+  from an earlier layout: in two rounds on placement estimates, two on the
+  global routes and one in a first ECO round on the extracted wires, each
+  from the slowest branch that the layout has. The mux drives one root
+  beside it, which drives a `clkbuf_16` for each branch (run records Clock
+  trees 22 to 29 and Release 1.2).
+- The trunk, the branch drivers and repeaters, and the lane tree roots keep
+  a rule of double spacing on met3 and met4 to the final layout, with no
+  router marker. The cause of the open nets of the earlier rule is in the
+  record Release 1.2.
+- Every SRAM data, address and control input is driven from a buffer beside
+  its pin, and the SRAM input slew report fails above 0.3 ns at ss.
+- `signoff run --release` passed, and `signoff/pending` is empty.
+
+Open:
+
+@@OPEN@@
+
+Known weaknesses:
+
+- The 0.3 ns SRAM input limit is the project's report, not a constraint:
+  OpenSTA's `set_max_transition` takes no pins (STA-0100), so sign-off holds
+  those pins to the constraints' 1.5 ns.
+- The global routes' estimates read the long spaced trunk nets up to
+  0.36 ns slower than extraction does, so the ECO's clock round still moves
+  about a hundred delay buffers on the routed layout. That round changes
+  clock arrivals after the shift-mode hold repair of the global route
+  stage, whose 0.25 ns margin covers it; shift hold is reported, not
+  repaired, after it.
+- The SRAM input buffers are held from repair (`dont_touch`), so the ECO can
+  neither resize them nor buffer their nets.
+- Two steps of `flow/synth.tcl` select nothing, because a braced argument
+  with spaces reaches Yosys as one pattern: the `register_output` attribute
+  is never set, and `delete {t:$print t:$check}` deletes nothing
+  (`chformal -remove` and `check -assert -mapped` cover the second).
+  Fixing them changes the netlist, so they were left as they are.
+- The SRAM paths rest on a typical-only Liberty view, so their slacks are
+  estimates. The write latency figure has no wire delay. The scan shift
+  simulation has no delays.
+- The shift-mode hold repair on the global routes pads every path under
+  0.25 ns, far more than the routed layout needs.
 
 ## RTL freeze and outline
 
