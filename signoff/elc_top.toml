@@ -94,13 +94,13 @@ to = ["g_lane[*].u_lane.u_buffer.read_data_q"]
 reason = "buffer entries, read only after the synchronized write pointer shows them"
 
 # SRAM input pins
-# The SRAM's Liberty asks for 0.04 ns of slew at its inputs. The strongest
-# clock buffer of the kit beside each SRAM clock pin gives 0.069 to 0.090 ns
-# at the slow corner (release 1.0 release run, SRAM input slew report), so these pins
-# are held to the constraints' 1.5 ns instead.
+# The SRAM's Liberty asks for 0.04 ns of slew at its inputs, which no driver
+# meets at the slow corner, so these pins are held to the constraints'
+# 1.5 ns instead. The project's SRAM input slew report holds the data,
+# address and control inputs to 0.3 ns.
 [[timing.macro_pin]]
 name = ["g_sram[*].u_sram.u_macro/*"]
-reason = "the SRAM view's 0.04 ns input slew limit is below what a clkbuf_16 beside the pin gives at ss (0.069 to 0.090 ns, release 1.0 release run)"
+reason = "the SRAM view's 0.04 ns input slew limit is below what any driver beside the pin gives at ss: up to 0.090 ns from a clkbuf_16 at the clock pins and up to 0.197 ns from a buf_8 or buf_16 at the data, address and control pins (release run 2)"
 
 # Scan ports in shift mode, against the mean arrival of scan_clk. The
 # specification gives no scan budget, so the constraints' 16 ns of the 40 ns

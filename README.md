@@ -10,26 +10,56 @@ that the first synthesis chose (run record First synthesis and lane count).
 
 ![Routed layout of release 1.2](runs/pictures/layout.png)
 
-The block is signed off: `signoff run signoff/elc_top.toml --release` gave
-SIGNOFF PASS in release run 2, a clean checkout of commit `@@COMMIT@@` beside
-the working checkout, after `make signoff` there had rebuilt the layout from
-the committed files with 8 threads and every project check had passed
-(record `runs/release-2.rst`, figures in `runs/signoff.csv`). Release 1.2 is
-that layout. The working build of the same commit (sign-off run 6) gave the
-same netlist and final DEF, by checksum. The flow runs from RTL to a routed,
-filled GDS, with 8 scan chains, a core clock tree laid out from its sinks
-and balanced on each layout's own wires, 12 lane trees, scripted ECO rounds
-on the routed database, and the hand-off views, each loaded and checked.
-The RTL is frozen at commit `5a1ef96`. Release 1.1 (commit `fe232ab`,
-record `runs/signoff-3.rst`) was signed off on a netlist that its synthesis
-gave in only 5 of 7 runs; release 1.2 closes that.
+The block is signed off at the flow of commit `4c620bf`. In release run 2,
+a clean checkout beside the working checkout, `make signoff` with 8
+threads gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels,
+faults and record not applicable) and every project check passed, and
+`signoff run signoff/elc_top.toml --release` then gave @@RELEASE@@
+(record `runs/release-2.rst`, figures in `runs/signoff.csv`). Release 1.2
+is that layout. The clone was made at `73c06c7` and moved twice while its
+run went on, to `9af1090` before its ECO stage and to `4c620bf` before its
+final stage; each move changed only the scripts of the stages that ran
+after it, and make reran those stages by input hash. Its synthesis gave the
+netlist that every other synthesis gave, and its databases up to the ECO's
+clock round were byte for byte those of the working build. The flow runs
+from RTL to a routed, filled GDS, with 8 scan chains, a core clock tree
+laid out from its sinks and balanced on each layout's own wires, 12 lane
+trees, scripted ECO rounds on the routed database, and the hand-off views,
+each loaded and checked. The RTL is frozen at commit `5a1ef96`. Release
+1.1 (commit `fe232ab`, record `runs/signoff-3.rst`) was signed off on a
+netlist that its synthesis gave in only 5 of 7 runs.
 
 ## Targets and results
 
-Figures come from sign-off run 6 (commit `@@COMMIT@@`) unless the run
-column names another.
+Figures come from release run 2, `make signoff` on a clean checkout with
+the flow of commit `4c620bf`, unless the run column names another.
 
-@@TABLE@@
+| target | bound | measured | run |
+|---|---|---|---|
+| uplink throughput at peak input | at least 4.87 Gb/s | 4.975 Gb/s | bench `workload`, release run 2 |
+| event header latency | at most 7 cycles | 5 cycles (fixed) | bench, every run |
+| hit write latency | at most 12 cycles | 11.25 cycles (simulation, no wire delay) | bench, every run |
+| coverage | 90% of lines and branches | 100% and 100% | release run 2 |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (the survivor is equivalent, `doc/verification.rst`) | release run 2 |
+| gate simulation, both netlists | every run, random and all-ones starts | 24 of 24 | release run 2 |
+| setup at ss, every clock | not negative | +0.149 ns (SRAM figures are estimates) | release run 2 |
+| hold between registers, both modes, every corner | not negative | +0.130 ns (functional, ss), +0.142 ns (functional and shift, ff); reset removal +0.059 ns at ff | release run 2 |
+| uplink output hold, the serializer's 0.5 ns | not negative | +0.242 ns at ff, +0.637 ns at tt, +1.730 ns at ss (release 1.1: +0.051 ns at ff) | release run 2 |
+| `clk_core` insertion delay, skew at ss | 3.5 ns, 0.6 ns (margin targets 3.2 ns, 0.45 ns) | 2.954 ns, 0.271 ns (1.134 ns, 0.120 ns at ff); release 1.1 had 3.442 ns and 0.500 ns | clock report, release run 2 |
+| `rxclk` insertion delay, skew | 3.0 ns, 0.5 ns | at most 2.572 ns, 0.108 ns | clock report, release run 2 |
+| port registers within the mean (clocks check) | 0.5 ns, 1.2 ns in shift | met: uplink 0.064 ns, scan 0.172 ns | release run 2 |
+| clock pin slew at typical | 150 ps | 145.5 ps | release run 2 |
+| Gray buses, both corners | 1.5 ns spread, 10 ns delay, 6 ns on write pointers | 1.349 ns, 3.633 ns, 3.441 ns | Gray-bus report, release run 2 |
+| outline | die area at most 5,053,260 um2, 45% start, aspect 1.6 | 5,053,259 um2; 48.3% final | release run 2 |
+| signal routing | met1 to met4 | met1 to met4, no router marker, no open net | release run 2 |
+| static IR drop per rail | 3% | 0.41% (7.4 mV), 145.7 mW on the workload | release run 2 |
+| DRC, LVS, antennas | no marker | none; LVS passes; no antenna violation | release run 2 |
+| slew, capacitance | Liberty and SDC limits | met: worst slew 0.197 ns, worst capacitance 24.7 fF against 25.65 fF (release 1.1: 1.434 ns) | release run 2 |
+| SRAM data, address and control input slew at ss | 0.3 ns (project limit) | at most 0.197 ns, 0 of 342 over (release 1.1: 1.434 ns, 257 over) | SRAM input slew report, release run 2 |
+| channels | no logic cell between macros | none on the final database | floorplan check, release run 2 |
+| scan chains | 8, flushed | 8 chains of 1,241 to 1,246 flops, each begins and ends on the core tree; every chain returns its stream | scan shift simulation, release run 2 |
+| control outputs after reset (four-state) | never unknown | known in all 400 cycles | reset simulation, release run 2 |
+| synthesized cells | 1.5 x 36,000 | 44,832, the same netlist in every run | release run 2, `make synth-repeat` |
 
 ## Closed and open
 
@@ -56,7 +86,17 @@ Closed:
 
 Open:
 
-@@OPEN@@
+- The same scripts do not yet close the 45,078-cell netlist of release
+  1.1. Its tree balanced on the extracted wires (clock round target
+  3.044 ns), but the clock round's final placement check failed
+  (DPL-0011): an antenna diode of its antenna round stands inside a tie
+  cell's padding. Setting the padding before the round's first placement,
+  and legalizing the round's diodes again, each left the same failure, and
+  neither is in the flow. With the flow of `86c18b7` (tree 26, one chain of
+  delay buffers per leaf) the same netlist closed: 3.099 ns and 0.250 ns at
+  ss, and `signoff --only timing,clocks` passed (run record Clock trees 22
+  to 29).
+- The hand-off views were @@VIEWS@@.
 
 Known weaknesses:
 
