@@ -9,8 +9,8 @@ clock, reset and scan pins on the south edge. This guide gives what you need
 to place, power, route and time it at the top. The function behind the pins
 is in the Bhiwandi-ELC specification and the Bhiwandi-ELC interface.
 
-Release 1.1 of the block is signed off at the specification's targets
-(run record Sign-off runs 3 to 5, sign-off run 5). Time the top against
+Release 1.2 of the block is signed off at the specification's targets
+(run record Release 1.2, release run 2). Time the top against
 the budgets below; the figures of this release give what each budget
 leaves.
 
@@ -210,10 +210,9 @@ corner's reference register for an output, and plus that arrival for an
 input. The arrivals are in the table of figures, and each SDC names its own
 in its header. This is why there is one SDC for each corner.
 
-The uplink outputs meet the serializer's 0.5 ns hold with 0.051 ns to
-spare at the fast corner (sign-off run 5; release 1.0 missed it by
-0.033 ns), so a serializer clock later than the reference arrival at ff
-by more than that breaks it.
+The uplink outputs meet the serializer's 0.5 ns hold with 0.242 ns to
+spare at the fast corner (release run 2), so a serializer clock later than
+the reference arrival at ff by more than that breaks it.
 
 Reset
 -----
@@ -277,10 +276,10 @@ Figures of this release
 -----------------------
 
 Every figure of this guide that comes from a run is in this table. The
-sign-off figures come from sign-off run 5, ``make signoff`` on the flow of
-commit ``fe232ab`` (run record Sign-off runs 3 to 5), and the view figures
-from ``make views`` on the layout of that run (release 1.1). The views
-gave the same figures as those of release 1.0 to the last digit shown.
+sign-off figures come from release run 2, ``make signoff`` on a clean
+checkout with the flow of commit ``4c620bf`` (run record Release 1.2), and
+the view figures from ``make views`` on the layout of that run (release
+1.2). The pins are those of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -289,45 +288,45 @@ gave the same figures as those of release 1.0 to the last digit shown.
      - value
      - run
    * - static IR drop of the block, each rail
-     - 7.6 mV (0.42%), at 147.8 mW on the sustained workload
-     - sign-off run 5
+     - 7.4 mV (0.41%), at 145.7 mW on the sustained workload
+     - release run 2
    * - left for the top's grid, of the 3% limit
-     - 2.58% (46.4 mV)
-     - sign-off run 5
+     - 2.59% (46.6 mV)
+     - release run 2
    * - ``clk_core`` insertion delay and skew
-     - 3.442 ns and 0.500 ns at ss, 1.298 ns and 0.173 ns at ff
-     - clock report, sign-off run 5
+     - 2.954 ns and 0.271 ns at ss, 1.134 ns and 0.120 ns at ff
+     - clock report, release run 2
    * - ``rxclk`` insertion delay, lanes 0 to 11
-     - at most 2.514 ns at ss and 0.915 ns at ff, skew at most 0.095 ns
-     - clock report, sign-off run 5
+     - at most 2.572 ns at ss and 0.934 ns at ff, skew at most 0.108 ns
+     - clock report, release run 2
    * - ``clk_core`` arrival at the uplink reference register, late and early
-     - 3.283 and 2.969 ns at ss, 1.850 and 1.673 ns at tt, 1.238 and
-       1.120 ns at ff
+     - 2.810 and 2.540 ns at ss, 1.591 and 1.438 ns at tt, 1.083 and
+       0.980 ns at ff
      - views
    * - ``scan_clk`` arrival at the scan reference register, late and early
-     - 3.671 and 3.320 ns at ss, 2.055 and 1.859 ns at tt, 1.372 and
-       1.241 ns at ff
+     - 3.315 and 2.997 ns at ss, 1.862 and 1.683 ns at tt, 1.259 and
+       1.139 ns at ff
      - views
    * - worst setup slack, functional mode at ss
-     - +0.054 ns (paths through an SRAM are estimates)
-     - sign-off run 5
+     - +0.149 ns (paths through an SRAM are estimates)
+     - release run 2
    * - worst hold slack between registers, both modes
-     - +0.111 ns at ss, +0.203 ns at ff (functional); +0.156 ns (shift)
-     - sign-off run 5
+     - +0.130 ns at ss, +0.142 ns at ff (functional); +0.142 ns (shift)
+     - release run 2
    * - uplink output hold against the serializer's 0.5 ns
-     - +0.051 ns at ff (worst ``up_data[6]``), +0.384 ns at tt, +1.277 ns at
-       ss
-     - sign-off run 5
+     - +0.242 ns at ff (worst ``up_data[29]``), +0.637 ns at tt, +1.730 ns
+       at ss
+     - release run 2
    * - Gray buses, both corners
-     - spread at most 1.399 ns, write pointers at most 2.340 ns, read
-       pointers at most 3.599 ns
-     - Gray-bus report, sign-off run 5
+     - spread at most 1.349 ns, write pointers at most 3.441 ns, read
+       pointers at most 3.633 ns
+     - Gray-bus report, release run 2
    * - scan chains
      - 8 chains of 1,241 to 1,246 flip-flops, 15 lockup latches, every
        chain beginning and ending on the core tree
-     - scan shift simulation, sign-off run 5
+     - scan shift simulation, release run 2
    * - timing model against flat timing, ``rxdata``
-     - up to 0.26 ns better at ss, 0.13 ns at tt and 0.09 ns at ff, for
+     - up to 0.27 ns better at ss, 0.14 ns at tt and 0.10 ns at ff, for
        setup and hold
      - views
    * - timing model against flat timing, outputs
@@ -354,4 +353,4 @@ maximum delays. Take their budgets from the SDC.
 
 The views were loaded in KLayout, OpenROAD and OpenSTA. A route of the top
 to the LEF's pins and LVS of ``elc_top.pg.v`` against ``elc_top.gds`` were
-not run with the views. LVS and DRC pass on the layout of sign-off run 5.
+not run with the views. LVS and DRC pass on the layout of release run 2.

@@ -277,7 +277,24 @@ command.
      - 0
      - not finished
      - not read
-@@ROWS@@
+   * - netlist check (45,078 cells) on the release scripts
+     - ``9af1090``
+     - ECO clock round: placement check failed (DPL-0011)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - not read
+   * - release run 2 (release 1.2)
+     - ``73c06c7``, moved to ``9af1090`` before the ECO stage and to ``4c620bf`` before the final stage
+     - GDS, full sign-off: SIGNOFF PASS
+     - +0.149
+     - 0
+     - +0.130 (registers, ss); removal +0.059 (ff); uplink output hold +0.242 (ff)
+     - 0
+     - 0
+     - 636,141, 48.3%
 
 Records:
 

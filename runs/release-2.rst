@@ -90,7 +90,9 @@ Runs
      - synthesis, global route, detailed route and the ECO clock round's
        databases byte for byte equal to release run 2's (sha256 of
        ``synth.v``, ``9_groute_shift.odb``, ``10_route.odb`` and
-       ``eco/10_balance.odb``); @@WORKING@@
+       ``eco/10_balance.odb``), and so were its final DEF and final netlist
+       (sha256 ``7f39dfdd...`` and ``7dfc6d44...``); its own sign-off run
+       was stopped once the checksums were compared
    * - netlist check
      - sign-off run 3's stitched placement (45,078 cells) through the tree,
        global route, detailed route and ECO stages of the same scripts

@@ -20,8 +20,8 @@ is that layout. The clone was made at `73c06c7` and moved twice while its
 run went on, to `9af1090` before its ECO stage and to `4c620bf` before its
 final stage; each move changed only the scripts of the stages that ran
 after it, and make reran those stages by input hash. Its synthesis gave the
-netlist that every other synthesis gave, and its databases up to the ECO's
-clock round were byte for byte those of the working build. The flow runs
+netlist that every other synthesis gave, and its databases, final DEF and final
+netlist were byte for byte those of the working build. The flow runs
 from RTL to a routed, filled GDS, with 8 scan chains, a core clock tree
 laid out from its sinks and balanced on each layout's own wires, 12 lane
 trees, scripted ECO rounds on the routed database, and the hand-off views,
@@ -82,6 +82,9 @@ Closed:
   record Release 1.2.
 - Every SRAM data, address and control input is driven from a buffer beside
   its pin, and the SRAM input slew report fails above 0.3 ns at ss.
+- The hand-off views were rebuilt by `make views` on release run 2's
+  layout, and each one loaded and checked (`doc/integration.rst` gives
+  their figures).
 - `signoff run --release` passed, and `signoff/pending` is empty.
 
 Open:
@@ -96,7 +99,6 @@ Open:
   delay buffers per leaf) the same netlist closed: 3.099 ns and 0.250 ns at
   ss, and `signoff --only timing,clocks` passed (run record Clock trees 22
   to 29).
-- The hand-off views were @@VIEWS@@.
 
 Known weaknesses:
 
@@ -157,9 +159,8 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 | `python3 tests/gen_cases.py` | rewrites the test cases from the reference model |
 
 `build` may be a link to a scratch folder. CI runs `.ci/run` on a clean
-clone with `CI=true` and an empty `HOME`; on commit `fe232ab` it passed in
-15 minutes. Later commits change only the documents, run records, pictures
-and the views' figures.
+clone with `CI=true` and an empty `HOME`; on commit `bd06e82` it passed in
+42 minutes, with three layout runs on the machine at the same time. @@CI@@
 
 ## Documents
 
@@ -172,3 +173,5 @@ and the views' figures.
 - `runs/index.rst`: the table of runs and their records
 - `runs/release-1.rst`: the release run of release 1.0
 - `runs/signoff-3.rst`: sign-off runs 3 to 5 and release 1.1
+- `runs/clock-tree-2.rst`: clock trees 22 to 29, the tree balanced on its own layout
+- `runs/release-2.rst`: release 1.2, its runs and the netlist check
