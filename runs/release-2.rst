@@ -84,7 +84,10 @@ Runs
      - SIGNOFF PASS, 29 passed; every project check passed
    * - release run 2, ``--release``
      - ``signoff run signoff/elc_top.toml --release`` on the same build
-     - @@RELEASE@@
+     - SIGNOFF PASS, 30 passed (the record check against ``runs/signoff.csv``
+       among them); frozen, rebuilt, levels and faults not applicable. Run on
+       commit ``f4c0ef3``, which adds the records and the SRAM pins' reason
+       to ``4c620bf``
    * - working build
      - ``make signoff`` in the working checkout on the same commits
      - synthesis, global route, detailed route and the ECO clock round's
@@ -102,7 +105,7 @@ Runs
      - ``.ci/run`` on a clean clone of ``bd06e82`` with ``CI=true`` and an
        empty ``HOME``
      - passed in 2,497 s, with the synthesis repeat check and its failing
-       case; @@CI@@
+       case; on a clean clone of ``ed606bd`` it passed again in 1,718 s
 
 Figures of release run 2 at ss, on sign-off's extraction, against release
 1.1's (sign-off run 5) and the sorted netlist's layout with release 1.1's

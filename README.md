@@ -14,7 +14,10 @@ The block is signed off at the flow of commit `4c620bf`. In release run 2,
 a clean checkout beside the working checkout, `make signoff` with 8
 threads gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels,
 faults and record not applicable) and every project check passed, and
-`signoff run signoff/elc_top.toml --release` then gave @@RELEASE@@
+`signoff run signoff/elc_top.toml --release` on commit `f4c0ef3`, whose
+changes after `4c620bf` are the records and the SRAM pins' reason, then gave
+SIGNOFF PASS (30 passed, the record check among them; frozen, rebuilt,
+levels and faults not applicable)
 (record `runs/release-2.rst`, figures in `runs/signoff.csv`). Release 1.2
 is that layout. The clone was made at `73c06c7` and moved twice while its
 run went on, to `9af1090` before its ECO stage and to `4c620bf` before its
@@ -160,7 +163,9 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 
 `build` may be a link to a scratch folder. CI runs `.ci/run` on a clean
 clone with `CI=true` and an empty `HOME`; on commit `bd06e82` it passed in
-42 minutes, with three layout runs on the machine at the same time. @@CI@@
+42 minutes, with three layout runs on the machine at the same time, and on
+commit `ed606bd` in 29 minutes (1,718 s). Later commits change only the
+README and the run records.
 
 ## Documents
 
