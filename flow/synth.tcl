@@ -16,15 +16,11 @@ if {[info exists ::env(LANES)]} {
 yosys read_slang --threads $synth_threads --top $design {*}$parameters {*}$rtl_files
 yosys hierarchy -check -top $design
 
-# Mark register outputs
-# Flattening leaves a register's net with the names of every port it passes,
-# and the cleanup keeps the first in alphabetical order. The attribute makes it
-# keep the register's own name, which the constraints and the equivalence
-# check look for.
-yosys select -set registers {t:$aldff t:$adff t:$dff t:$dffe t:$adffe t:$aldffe t:$sdff t:$sdffe %x:+[Q] w:* %i}
-yosys setattr -set register_output 1 @registers
-
 # Run the coarse and fine steps flat, leaving mapping to ABC below
+# Flattening leaves a register's net with the names of every port it passes,
+# but the cleanup keeps the wire that the register drives directly. The flop
+# therefore keeps its register's own name, which the constraints and the
+# equivalence check look for, with no attribute to mark it.
 yosys synth -flatten -top $design -noabc -run :fine
 
 # Map carry chains to prefix adders
@@ -33,9 +29,10 @@ yosys synth -flatten -top $design -noabc -run :fine
 yosys techmap -map +/techmap.v -map +/choices/sklansky.v
 yosys synth -top $design -noabc -run fine:
 
-# Drop assertions and prints, which are for simulation
+# Drop assertions, which are for simulation
+# chformal also takes the $check cells of immediate assertions. The RTL has no
+# $display, and a $print cell would stop the mapped-netlist check below.
 yosys chformal -remove
-yosys delete {t:$print t:$check}
 
 # Name every flop after its register bit
 # The wires that splitnets and the renaming leave came in another order from
