@@ -9,7 +9,7 @@ release run 2 (flow of commit ``4c620bf``). Its cells and its power on the
 workload were broken down by cause with ``make budget``, run on that build
 folder and its sign-off output on one thread::
 
-   make budget BUDGET_FLOW=<build>/flow BUDGET_SIGNOFF=<build>/signoff/elc_top BUDGET_OUT=<folder>
+   make budget BUDGET_RELEASE=1.2 BUDGET_FLOW=<build>/flow BUDGET_SIGNOFF=<build>/signoff/elc_top BUDGET_OUT=<folder>
 
 The target reads the databases where they lie and rebuilds nothing. It takes
 about a minute and writes the tables below to ``budget.rst`` in its output
@@ -475,8 +475,7 @@ routed, extracted layout needs at the register hold margin of 0.05 ns, and
 which of the paths they pad are live in a scan test.
 
 
-``make shift-hold-need`` (with ``SHIFT_HOLD_REPAIRS`` naming release 1.2's two
-repair stages) runs ``scripts/shift_hold_need.tcl`` in OpenROAD on
+``make shift-hold-need SHIFT_HOLD_RELEASE=1.2`` runs ``scripts/shift_hold_need.tcl`` in OpenROAD on
 2 threads. It names the cells by comparing each repair stage's database with
 its input (``9_groute_shift.odb`` with ``9_groute.odb``, ``8_shift.odb`` with
 ``7_cts.odb``). It then times ``final.odb`` with the shift constraints and

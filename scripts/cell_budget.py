@@ -8,52 +8,31 @@ import sys
 import tomllib
 from pathlib import Path
 
-# Stage databases in flow order, with the names of their tables
-STAGES = [
-    ("synth.v", "synth"),
-    ("2_scan.odb", "2_scan"),
-    ("3_floorplan.odb", "3_floorplan"),
-    ("4_pdn.odb", "4_pdn"),
-    ("5_place.odb", "5_place"),
-    ("6_stitch.odb", "6_stitch"),
-    ("7_cts.odb", "7_cts"),
-    ("8_shift.odb", "8_shift"),
-    ("9_groute.odb", "9_groute"),
-    ("9_groute_shift.odb", "9_groute_shift"),
-    ("10_route.odb", "10_route"),
-    ("eco/10_balance.odb", "eco_10_balance"),
-    ("11_eco.odb", "11_eco"),
-    ("final.odb", "final"),
-]
-TABLES = [table for _, table in STAGES]
-DATABASES = dict((table, database) for database, table in STAGES)
-
-# Mode of each stage's hold repair
-HOLD_MODES = {
-    "7_cts": "functional",
-    "8_shift": "shift",
-    "9_groute": "functional",
-    "9_groute_shift": "shift",
-    "11_eco": "functional",
-}
+# Hold repair modes, as the power groups name them
+HOLD_MODE_NAMES = ("functional", "shift")
+SUMMARY_FORMAT = 1
 
 # Causes of added cells, by instance name and master
 # The first rule that matches decides. A cell that no rule matches stops the
 # script, so a new kind of cell is never counted under another's name.
+# The global route stage's repair can swap a port or repair buffer for a
+# clock or delay buffer (clkbuf_4, clkdlybuf4s25_1, dlymetal6s2s_1), and such
+# a cell keeps its cause.
+BUFFERS = r"__((clk)?buf_\d+|clkdlybuf\w+|dly\w+)$"
 RULES = [
     ("fill", r"", r"__fill_\d+$"),
     ("tap", r"^TAP_", r"__tapvpwrvgnd_1$"),
     ("antenna", r"^ANTENNA_", r"__diode_2$"),
     ("tie", r"", r"__conb_1$"),
     ("lockup", r"^scan_lockup_\d+_\d+$", r"__dlxtn_\d+$"),
-    ("port", r"^(input\d+|output\d+|scan_out_buffer_\d+)$", r"__buf_\d+$"),
+    ("port", r"^(input\d+|output\d+|scan_out_buffer_\d+)$", BUFFERS),
     ("clock_delay", r"^clkbuf_pad_", r"__clkbuf_\d+$"),
     ("clock_delay_builder", r"^delaybuf_\d+_", r"__clkbuf_\d+$"),
-    ("clock_tree", r"^(clkbuf_core_|clkinv_core_|clkbuf_gated_|clkbuf_gate_drive_|clkbuf_sram_|clkbuf_regs_|clkbuf_\d+_)",
+    ("clock_tree", r"^(clkbuf_core_|clkinv_core_|clk(buf|inv)_gated_|clk(buf|inv)_gate_drive_|clk(buf|inv)_sram_|clkbuf_regs_|clkbuf_\d+_)",
      r"__clk(buf|inv)_\d+$"),
-    ("hold", r"^hold\d+$", r"__(dlygate\w+|buf_\d+|clkbuf_\d+)$"),
+    ("hold", r"^hold\d+$", BUFFERS),
     ("sram_input", r"^sram_input_buffer\d*$", r"__buf_\d+$"),
-    ("repair", r"^(place|wire|split|max_length|max_cap|rebuffer|load_slew|gain)\d*$", r"__(clk)?buf_\d+$"),
+    ("repair", r"^(place|wire|split|max_length|max_cap|rebuffer|load_slew|gain)\d*$", BUFFERS),
 ]
 CAUSES = {
     "lockup": "scan lockup latches",
@@ -184,20 +163,111 @@ def write_table(lines, title, header, rows):
     print(flush=True)
 
 
+# Read the totals of an earlier budget
+def read_summary(folder):
+    path = folder / "summary.json"
+    if not path.exists():
+        fail(f"{path} does not exist, so {folder} holds no budget to compare with")
+    try:
+        summary = json.loads(path.read_text())
+    except json.JSONDecodeError as error:
+        fail(f"{path}: {error}")
+    if not isinstance(summary, dict) or summary.get("format") != SUMMARY_FORMAT \
+            or not all(isinstance(summary.get(key), list) for key in ("cells", "power")):
+        fail(f"{path} holds no budget totals of format {SUMMARY_FORMAT}")
+    say(f"comparing with {folder}, stages {' '.join(summary.get('stages', []))}")
+    return summary
+
+
+# Give a difference in a fixed number of decimals, without a negative zero
+def difference(value, decimals):
+    value = round(value, decimals) + 0.0
+    return f"{value:+,.{decimals}f}"
+
+
+# Write the before-and-after tables of cells, area and power
+# Rows are matched by their labels. A row that one budget lacks counts as
+# zero there, and a row without cells on either side leaves them blank.
+def write_comparison(lines, before, after):
+    for part, key, unit, decimals, title, first in (
+            ("cells", "area_um2", "um2", 2, "Standard cells by cause, before and after", "cause"),
+            ("power", "power_mw", "mW", 3, "Power on the workload by group, before and after", "group")):
+        earlier = {row["row"]: row for row in before[part]}
+        later = {row["row"]: row for row in after[part]}
+        rows = []
+        for label in list(later) + [label for label in earlier if label not in later]:
+            sides = [earlier.get(label, {}), later.get(label, {})]
+            resized = any(side.get("resized") for side in sides)
+            signed = resized or any(side.get("signed") for side in sides)
+            row = [label]
+            has_cells = any(side.get("cells") is not None for side in sides)
+            for side in sides:
+                number = side.get("cells") or 0
+                if not has_cells:
+                    row.append("")
+                else:
+                    row.append(f"({count(number)})" if resized else count(number))
+            values = [side.get(key, 0.0) for side in sides]
+            row += [f"{value:+,.{decimals}f}" if signed else f"{value:,.{decimals}f}" for value in values]
+            row.append(difference(values[1] - values[0], decimals))
+            row.append(difference(100 * (values[1] - values[0]) / values[0], 1) if values[0] else "")
+            rows.append(row)
+        quantity = "area" if part == "cells" else "power"
+        write_table(lines, title, [first, "cells before", "cells after", f"{quantity} before ({unit})",
+                                   f"{quantity} after ({unit})", f"change ({unit})", "change (%)"], rows)
+
+
+# Name the table of a stage database as the make target does
+def table_name(database):
+    if "." in database:
+        database = database[:database.rindex(".")]
+    return database.replace("/", "_")
+
+
+# Check the stage list and the hold mode of each hold repair
+# The list runs in flow order from synth.v and 2_scan.odb, whose change of
+# masters is the scan replacement, to final.odb. Each hold repair is given
+# as DATABASE=MODE.
+def stage_list(stage_databases, hold_settings):
+    if stage_databases[:2] != ["synth.v", "2_scan.odb"] or stage_databases[-1] != "final.odb":
+        fail(f"the stage list must run from synth.v and 2_scan.odb to final.odb: {' '.join(stage_databases)}")
+    tables = [table_name(database) for database in stage_databases]
+    if len(set(tables)) != len(tables):
+        fail(f"the stage list names a stage twice: {' '.join(stage_databases)}")
+    databases = dict(zip(tables, stage_databases))
+    hold_modes = {}
+    for setting in hold_settings:
+        database, _, mode = setting.partition("=")
+        if mode not in HOLD_MODE_NAMES:
+            fail(f"hold repair {setting!r} needs a mode of {' or '.join(HOLD_MODE_NAMES)} after '='")
+        if database not in stage_databases[1:]:
+            fail(f"hold repair {setting!r} names no stage database of the list")
+        hold_modes[table_name(database)] = mode
+    say(f"{len(tables)} stages, hold repairs " + ", ".join(f"{databases[table]} {mode}" for table, mode in hold_modes.items()))
+    return tables, databases, hold_modes
+
+
 def main():
     parser = argparse.ArgumentParser(description="cells, area and power of a layout by cause")
     parser.add_argument("--stages", required=True, type=Path, help="folder of the stage tables")
+    parser.add_argument("--databases", required=True, nargs="+", metavar="DATABASE",
+                        help="stage databases in flow order, from synth.v to final.odb")
+    parser.add_argument("--hold", default=[], nargs="*", metavar="DATABASE=MODE",
+                        help="mode of each stage's hold repair, functional or shift")
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off output folder of the level")
     parser.add_argument("--power", required=True, type=Path, help="power table of scripts/power_groups.tcl")
     parser.add_argument("--limits", required=True, type=Path, help="sign-off limits with the [power] settings")
+    parser.add_argument("--before", type=Path, help="output folder of an earlier budget to compare with")
     parser.add_argument("--out", required=True, type=Path, help="output folder")
     arguments = parser.parse_args()
+    tables, databases, hold_modes = stage_list(arguments.databases, arguments.hold)
+    before = read_summary(arguments.before) if arguments.before else None
 
     # Read every stage
     stages = {}
-    for database, table in STAGES:
+    for table in tables:
         stages[table] = read_stage(arguments.stages / f"{table}.tsv")
-        say(f"{database}: {len(stages[table]):,} instances")
+        say(f"{databases[table]}: {len(stages[table]):,} instances")
     final = stages["final"]
 
     # Find the stage since which each final instance is present
@@ -205,17 +275,17 @@ def main():
     # a later repair reuses is not taken for the earlier cell.
     records = {}
     for name, (master, kind, size) in final.items():
-        start = len(TABLES) - 1
-        while start > 0 and name in stages[TABLES[start - 1]]:
+        start = len(tables) - 1
+        while start > 0 and name in stages[tables[start - 1]]:
             start -= 1
-        stage = TABLES[start]
+        stage = tables[start]
         if kind == "BLOCK":
             cause = "sram"
         elif stage == "synth":
             cause = "synthesized"
         else:
             cause = cause_of(name, master)
-            if cause == "hold" and stage not in HOLD_MODES:
+            if cause == "hold" and stage not in hold_modes:
                 fail(f"hold cell {name} appears at {stage}, which repairs no hold")
         records[name] = {"master": master, "kind": kind, "area": size, "stage": stage, "cause": cause}
     say(f"{len(records):,} final instances classified")
@@ -224,11 +294,11 @@ def main():
     # A change of master at 2_scan is the scan replacement, and each later
     # change is booked on the stage that made it.
     synthesized = {name: cell for name, cell in stages["synth"].items() if cell[1] != "BLOCK"}
-    resized = {table: [set(), 0.0] for table in TABLES[1:]}
-    removed = {table: [0, 0.0] for table in TABLES[1:]}
+    resized = {table: [set(), 0.0] for table in tables[1:]}
+    removed = {table: [0, 0.0] for table in tables[1:]}
     for name, cell in synthesized.items():
         previous = cell
-        for table in TABLES[1:]:
+        for table in tables[1:]:
             current = stages[table].get(name)
             if current is None:
                 removed[table][0] += 1
@@ -255,38 +325,38 @@ def main():
     rows = [["synthesized cells", "synth.v", count(len(synthesized)), area(synthesized_area)]]
     placed_cells = len(synthesized)
     placed_area = synthesized_area
-    for table in TABLES[1:]:
+    for table in tables[1:]:
         cells, change = resized[table]
         if cells:
             label = "scan replacement" if table == "2_scan" else "synthesized cells resized"
-            rows.append([label, DATABASES[table], f"({count(len(cells))})", area(change, sign=True)])
+            rows.append([label, databases[table], f"({count(len(cells))})", area(change, sign=True)])
             placed_area += change
-    for table in TABLES[1:]:
+    for table in tables[1:]:
         cells, size = removed[table]
         if cells:
-            rows.append(["synthesized cells removed", DATABASES[table], count(-cells), area(-size, sign=True)])
+            rows.append(["synthesized cells removed", databases[table], count(-cells), area(-size, sign=True)])
             placed_cells -= cells
             placed_area -= size
     cause_totals = {cause: [0, 0.0] for cause in PLACED_CAUSES}
     for cause in PLACED_CAUSES:
-        for table in TABLES[1:]:
+        for table in tables[1:]:
             label = CAUSES[cause]
-            if cause == "hold" and table in HOLD_MODES:
-                label = f"hold delay cells, {HOLD_MODES[table]} mode"
+            if cause == "hold" and table in hold_modes:
+                label = f"hold delay cells, {hold_modes[table]} mode"
             elif (cause, table) not in added:
                 continue
             cells, size = added.get((cause, table), (0, 0.0))
-            rows.append([label, DATABASES[table], count(cells), area(size)])
+            rows.append([label, databases[table], count(cells), area(size)])
             placed_cells += cells
             placed_area += size
             cause_totals[cause][0] += cells
             cause_totals[cause][1] += size
     rows.append(["placed standard cells without fill and tap cells", "final.odb", count(placed_cells), area(placed_area)])
     for cause in ("tap", "fill"):
-        for table in TABLES[1:]:
+        for table in tables[1:]:
             if (cause, table) in added:
                 cells, size = added[(cause, table)]
-                rows.append([CAUSES[cause], DATABASES[table], count(cells), area(size)])
+                rows.append([CAUSES[cause], databases[table], count(cells), area(size)])
 
     # Check the sum against the final database
     placed = [record for record in records.values() if record["cause"] not in ("sram", "tap", "fill")]
@@ -324,6 +394,31 @@ def main():
                     area(resized_area, sign=True), f"{100 * resized_area / placed_area:.1f}"])
     write_table(lines, "Cells added after synthesis, every stage",
                 ["cause", "cells", "area (um2)", "share of placed area (%)"], summary)
+
+    # Keep the totals by cause for a later comparison
+    # The hold delay cells are split by mode, and the scan replacement and
+    # resized rows count cells that add area only.
+    scan_cells, scan_area = resized["2_scan"]
+    removed_cells = sum(cells for cells, _ in removed.values())
+    removed_area = sum(size for _, size in removed.values())
+    cause_summary = [
+        {"row": "synthesized cells", "cells": len(synthesized), "area_um2": synthesized_area},
+        {"row": "scan replacement", "cells": len(scan_cells), "area_um2": scan_area, "resized": True},
+        {"row": "synthesized cells resized after scan replacement", "cells": len(resized_cells),
+         "area_um2": resized_area, "resized": True},
+        {"row": "synthesized cells removed", "cells": -removed_cells, "area_um2": -removed_area, "signed": True},
+    ]
+    for cause in PLACED_CAUSES:
+        parts = [(CAUSES[cause], tables[1:])]
+        if cause == "hold":
+            parts = [(f"hold delay cells, {mode} mode", [table for table in tables if hold_modes.get(table) == mode])
+                     for mode in HOLD_MODE_NAMES]
+        for label, cause_tables in parts:
+            cause_summary.append({"row": label,
+                                  "cells": sum(added.get((cause, table), (0, 0.0))[0] for table in cause_tables),
+                                  "area_um2": sum(added.get((cause, table), (0, 0.0))[1] for table in cause_tables)})
+    cause_summary.append({"row": "placed standard cells without fill and tap cells", "cells": placed_cells,
+                          "area_um2": placed_area})
 
     # Check the own power session against sign-off's instance table
     signoff_power = read_power(arguments.signoff / "power" / "instances.tsv", SIGNOFF_POWER_HEADER)
@@ -383,7 +478,7 @@ def main():
         elif cause == "sram":
             group = "SRAMs, Liberty"
         elif cause == "hold":
-            group = f"hold delay cells, {HOLD_MODES[record['stage']]} mode"
+            group = f"hold delay cells, {hold_modes[record['stage']]} mode"
         elif cause == "sram_input":
             group = "SRAM input buffers"
         elif cause == "repair":
@@ -414,16 +509,21 @@ def main():
 
     total = sum(whole(group) for group in groups)
     power_rows = []
+    power_summary = []
     for group in CLOCK_GROUPS + OTHER_GROUPS:
         cells, internal, switching, _ = groups[group]
         power_rows.append([group, count(cells) if cells else "", milliwatts(1e3 * internal),
                            milliwatts(1e3 * switching), milliwatts(dynamic(group)), f"{100 * dynamic(group) / total:.1f}"])
+        power_summary.append({"row": group, "cells": cells or None, "power_mw": dynamic(group)})
         if group == CLOCK_GROUPS[-1]:
             clock = sum(dynamic(group) for group in CLOCK_GROUPS)
             power_rows.append(["clock network", "", "", "", milliwatts(clock), f"{100 * clock / total:.1f}"])
+            power_summary.append({"row": "clock network", "cells": None, "power_mw": clock})
     leakage = 1e3 * sum(values[3] for values in groups.values())
     power_rows.append(["leakage, every cell and SRAM", "", "", "", milliwatts(leakage), f"{100 * leakage / total:.1f}"])
     power_rows.append(["total", "", "", "", milliwatts(total), "100.0"])
+    power_summary.append({"row": "leakage, every cell and SRAM", "cells": None, "power_mw": leakage})
+    power_summary.append({"row": "total", "cells": None, "power_mw": total})
 
     # Compare with sign-off's own groups
     # Sign-off books a register's clock pin with the register, as sequential,
@@ -452,7 +552,7 @@ def main():
             values[0] += 1
             values[1] += record["area"]
             values[2] += 1e3 * (row["internal_w"] + row["switching_w"] + row["leakage_w"])
-    repair_rows = [[f"``{prefix}``", DATABASES[table], count(cells), area(size), milliwatts(power)]
+    repair_rows = [[f"``{prefix}``", databases[table], count(cells), area(size), milliwatts(power)]
                    for (prefix, table), (cells, size, power) in sorted(repairs.items(), key=lambda item: -item[1][1])]
     write_table(lines, "Repair buffers by name",
                 ["name", "database", "cells", "area (um2)", "power (mW)"], repair_rows)
@@ -473,6 +573,18 @@ def main():
                                     repr(row["switching_w"]), repr(row["leakage_w"]),
                                     str(row["clock_pin_internal_w"])]) + "\n")
     say(f"wrote {arguments.out / 'budget.rst'} and {arguments.out / 'instances.tsv'}")
+
+    # Write the totals, and compare them with the earlier budget
+    summary = {"format": SUMMARY_FORMAT, "stages": [databases[table] for table in tables],
+               "hold": {databases[table]: mode for table, mode in hold_modes.items()},
+               "cells": cause_summary, "power": power_summary}
+    (arguments.out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    say(f"wrote {arguments.out / 'summary.json'}")
+    if before:
+        lines = []
+        write_comparison(lines, before, summary)
+        (arguments.out / "before_after.rst").write_text("\n".join(lines))
+        say(f"wrote {arguments.out / 'before_after.rst'} against {arguments.before}")
 
 
 if __name__ == "__main__":

@@ -23,7 +23,7 @@ set report_path [setting SHIFT_HOLD_REPORT build/reports/shift_hold_need.rpt]
 set margin [setting SHIFT_HOLD_MARGIN $hold_margin]
 # Each repair is a stage name and its input and output databases, named
 # without .odb below the stage folder
-set repairs [setting SHIFT_HOLD_REPAIRS {groute_shift 9_groute 9_groute_shift shift 7_cts 8_shift}]
+set repairs [setting SHIFT_HOLD_REPAIRS {eco_shift eco/10_balance eco/10_shift shift 7_cts 8_shift}]
 if {![llength $repairs] || [llength $repairs] % 3} {
   error "SHIFT_HOLD_REPAIRS needs a stage, an input and an output database for each repair: $repairs"
 }
