@@ -22,7 +22,7 @@ pdn: $(FLOW)/4_pdn.odb
 place: $(FLOW)/5_place.odb
 stitch: $(FLOW)/6_stitch.odb
 cts: $(FLOW)/8_shift.odb
-groute: $(FLOW)/9_groute_shift.odb
+groute: $(FLOW)/9_groute.odb
 route: $(FLOW)/10_route.odb
 eco: $(FLOW)/11_eco.odb
 final: $(FLOW)/final.odb
@@ -55,9 +55,7 @@ $(FLOW)/shift.hash: flow/shift.tcl $(FLOW_SCRIPTS) constraints/shift.sdc $(FLOW)
 	$(stamp)
 $(FLOW)/groute.hash: flow/groute.tcl flow/clock_tree.tcl flow/sram_inputs.tcl $(FLOW_SCRIPTS) constraints/func.sdc $(FLOW)/8_shift.odb FORCE
 	$(stamp)
-$(FLOW)/groute_shift.hash: flow/groute_shift.tcl $(FLOW_SCRIPTS) constraints/shift.sdc $(FLOW)/9_groute.odb FORCE
-	$(stamp)
-$(FLOW)/route.hash: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW)/9_groute_shift.odb FORCE
+$(FLOW)/route.hash: flow/route.tcl $(FLOW_SCRIPTS) $(FLOW)/9_groute.odb FORCE
 	$(stamp)
 $(FLOW)/eco.hash: flow/eco.tcl flow/eco_extract.tcl flow/clock_tree.tcl $(FLOW_SCRIPTS) constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc $(FLOW)/10_route.odb FORCE
 	$(stamp)
@@ -101,17 +99,13 @@ $(FLOW)/8_shift.odb: $(FLOW)/shift.hash
 	$(call run_stage,shift,$(OPENROAD) flow/shift.tcl)
 $(FLOW)/9_groute.odb: $(FLOW)/groute.hash
 	$(call run_stage,groute,$(OPENROAD) flow/groute.tcl)
-$(FLOW)/9_groute_shift.odb: $(FLOW)/groute_shift.hash
-	$(call run_stage,groute_shift,$(OPENROAD) flow/groute_shift.tcl)
 $(FLOW)/10_route.odb: $(FLOW)/route.hash
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 # ECO rounds
 # Each round reads the SPEF of its input, extracted in sessions of their own.
-# The first balances the core tree's leaves, and the second repairs the
-# functional mode. Shift-mode hold is repaired on the global routes instead,
-# since a shift round on the routed database stopped the detailed router on
-# the clock trunk (DRT-0206). The last sessions extract the result and report
-# both modes on it.
+# The first balances the core tree's leaves, the second repairs hold in shift
+# mode and the third repairs the functional mode. The last sessions extract
+# the result and report both modes on it.
 ECO := $(FLOW)/eco
 ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 eco_extract = for corner in $(ECO_CORNERS); do ECO_DB=$(1) ECO_CORNER=$$corner ECO_SPEF=$(2)/$$corner.spef $(OPENROAD) flow/eco_extract.tcl || exit 1; done
@@ -120,7 +114,9 @@ $(FLOW)/11_eco.odb: $(FLOW)/eco.hash
 	$(call run_stage,eco_extract_route,$(call eco_extract,$(FLOW)/10_route.odb,$(ECO)/route))
 	$(call run_stage,eco_clock,ECO_MODE=clock ECO_INPUT=$(FLOW)/10_route.odb ECO_OUTPUT=$(ECO)/10_balance.odb ECO_PARASITICS=$(ECO)/route ECO_REPORTS=$(ECO)/clock $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract_balance,$(call eco_extract,$(ECO)/10_balance.odb,$(ECO)/balance))
-	$(call run_stage,eco_func,ECO_MODE=func ECO_INPUT=$(ECO)/10_balance.odb ECO_OUTPUT=$@ ECO_PARASITICS=$(ECO)/balance ECO_REPORTS=$(ECO)/func $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_shift,ECO_MODE=shift ECO_INPUT=$(ECO)/10_balance.odb ECO_OUTPUT=$(ECO)/10_shift.odb ECO_PARASITICS=$(ECO)/balance ECO_REPORTS=$(ECO)/shift $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_extract_shift,$(call eco_extract,$(ECO)/10_shift.odb,$(ECO)/shift))
+	$(call run_stage,eco_func,ECO_MODE=func ECO_INPUT=$(ECO)/10_shift.odb ECO_OUTPUT=$@ ECO_PARASITICS=$(ECO)/shift ECO_REPORTS=$(ECO)/func $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract_final,$(call eco_extract,$@,$(ECO)/final))
 	$(call run_stage,eco_report_func,ECO_MODE=func ECO_INPUT=$@ ECO_PARASITICS=$(ECO)/final ECO_REPORTS=$(ECO)/final $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_report_shift,ECO_MODE=shift ECO_INPUT=$@ ECO_PARASITICS=$(ECO)/final ECO_REPORTS=$(ECO)/final $(OPENROAD) flow/eco.tcl)
@@ -160,19 +156,31 @@ check-floorplan-fails: $(FLOW)/6_stitch.odb
 include $(wildcard mk/*.mk)
 
 # Test command of the README, run by CI
-# The function checks run first, then the flow to the stitched placement with
-# its checks, then the early sign-off run on that database, and last the
-# synthesis repeat check with its failing case. The goals are
-# left to the full run, because the die area goal needs the final layout and
-# a run without it fails the goals check for the missing figure.
+# Three groups run side by side, each with its output kept together: the
+# function checks, the flow to the stitched placement with its checks and the
+# early sign-off run on that database, and the synthesis repeat check beside
+# its failing case. The run-time SRAM views are made first, since two groups
+# read them. The goals are left to the full run, because the die area goal
+# needs the final layout and a run without it fails the goals check for the
+# missing figure.
 SIGNOFF_JOBS ?= 8
-test:
+TEST_SIGNOFF_JOBS ?= 4
+.PHONY: test test-function test-layout test-synth
+test: $(FLOW)/sram/$(SRAM)_TT_1p8V_25C.lib $(FLOW)/sram/$(SRAM).lef
+	$(MAKE) -j3 --output-sync=target test-function test-layout test-synth
+
+test-function:
 	python3 tests/test_model.py
 	python3 tests/gen_cases.py --check
-	signoff run signoff/elc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/test_function
+	signoff run signoff/elc_top.toml --only lock,design,bench,coverage,mutants -j $(TEST_SIGNOFF_JOBS) --out build/signoff/test_function
+
+test-layout:
 	$(MAKE) check-floorplan check-floorplan-fails
-	signoff run signoff/elc_top.toml --early $(FLOW)/6_stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/test_early
-	$(MAKE) synth-repeat synth-repeat-fails
+	$(MAKE) cell-area-fails CHECK_DB=$(FLOW)/6_stitch.odb
+	signoff run signoff/elc_top.toml --early $(FLOW)/6_stitch.odb -j $(TEST_SIGNOFF_JOBS) --out build/signoff/test_early
+
+test-synth:
+	$(MAKE) -j2 synth-repeat synth-repeat-fails
 
 # Full sign-off
 # The layout is rebuilt from the committed files, the sign-off command runs
@@ -180,7 +188,7 @@ test:
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any did.
 SIGNOFF_OUT := build/signoff/elc_top
-OWN_CHECKS := gray-report clock-report clock-levels sram-pin-slew check-floorplan scan-sim reset-sim
+OWN_CHECKS := gray-report clock-report clock-levels sram-pin-slew cell-area check-floorplan scan-sim reset-sim
 signoff: $(FLOW)/final.gds $(FLOW)/final.v
 	@mkdir -p build/logs
 	@failed=""; \

@@ -204,7 +204,7 @@ proc iterm_location {iterm} {
 # Leaves of the core clock tree
 proc core_leaves {} {
   lmap inst [[ord::get_db_block] getInsts] {
-    expr {[regexp {^clkbuf_(core_leaf|gated|sram)_} [$inst getName]] ? $inst : [continue]}
+    expr {[regexp {^clkinv_(core_leaf|gated|sram)_} [$inst getName]] ? $inst : [continue]}
   }
 }
 
@@ -260,7 +260,7 @@ proc leaf_sink_times {} {
   report_worst_slack -max -digits 3
   set times [dict create]
   foreach leaf [core_leaves] {
-    dict set times [$leaf getName] [lmap iterm [[[$leaf findITerm X] getNet] getITerms] {
+    dict set times [$leaf getName] [lmap iterm [[[output_iterm $leaf] getNet] getITerms] {
       expr {[$iterm isOutputSignal] ? [continue] : [slow_arrival $iterm]}
     }]
   }
@@ -283,7 +283,7 @@ proc report_leaf_spread {label} {
 # leaves of a tap or gate driver need stand ahead of it, one for up to eight
 # leaves, and the rest in each leaf's own chain, which may mean taking some
 # away. Antenna diodes on a tap's net do not count as its loads. The delay
-# of a buffer is the mean of the delay buffers on this layout, or 0.28 ns at
+# of a buffer is the mean of the delay buffers on this layout, or 0.25 ns at
 # ss while there are fewer than ten.
 proc balance_leaves {label name_tag rounding} {
   global dbu pad_buffer
@@ -295,7 +295,7 @@ proc balance_leaves {label name_tag rounding} {
       lappend pad_delays [expr {[slow_arrival [$inst findITerm X]] - [slow_arrival [$inst findITerm A]]}]
     }
   }
-  set pad_delay 0.28
+  set pad_delay 0.25
   if {[llength $pad_delays] >= 10} {
     set pad_delay [expr {[tcl::mathop::+ {*}$pad_delays] / double([llength $pad_delays])}]
   }

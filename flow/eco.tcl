@@ -7,6 +7,7 @@ source flow/clock_tree.tcl
 # ECO settings
 set eco_threads 4
 set eco_setup_margin 0.05
+set eco_shift_hold_margin 0.08
 set eco_antenna_rounds 3
 # Nets within eco_near_limit percent of a slew or capacitance limit on the
 # extracted wires get a repair of their own, eco_near_margin percent inside
@@ -284,11 +285,9 @@ if {$mode eq "clock"} {
   # The resizer legalizes each new delay buffer with the detailed placer,
   # which stops on a division by zero until it has run once in the session,
   # so it runs first with every cell locked. The tie cells' padding is set
-  # ahead of that run: set only later, the round left a delay buffer beside
-  # a tie cell on the 45,078-cell netlist's layout, which the final
-  # placement check failed (DPL-0011).
+  # ahead of that run, so that every placement of the round keeps it.
   set dbu [$block getDefUnits]
-  set pad_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
+  set pad_buffer [lindex [get_lib_cells */$pad_buffer_cell] 0]
   set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
   set locked {}
   foreach inst [$block getInsts] {
@@ -303,6 +302,10 @@ if {$mode eq "clock"} {
   }
   report_leaf_spread "$stage: extracted"
   balance_leaves "$stage: balance" e 0.3
+} elseif {$mode eq "shift"} {
+  # The wires are extracted here, so the margin over the registers' 0.05 ns
+  # only has to cover the new cells' own wires, which the round estimates.
+  repair_timing -hold -hold_margin $eco_shift_hold_margin
 } else {
   repair_timing -hold -hold_margin $hold_margin
 }
@@ -413,10 +416,27 @@ route_changes $::env(ECO_REPORTS)/drc_$mode.rpt
 
 # Repair the antennas that the new routes break
 # The diodes go beside locked cells, so only they and their nets change.
+# The repair keeps each diode off the locked cells' outlines but not off
+# their padding, and fixes it in place, so no legalizer moves it later. On
+# the 45,078-cell netlist's layout a diode placed against a tie cell failed
+# the final placement check (DPL-0011), so the site on either side of each
+# tie cell is blocked while the repair runs.
+set pad_width [expr {round($site_width * [$block getDefUnits])}]
 for {set round 1} {$round <= $eco_antenna_rounds && [check_antennas -report_file $::env(ECO_REPORTS)/antenna_$mode.rpt]} {incr round} {
   puts "$stage: antenna repair, round $round"
   set locked [lock_cells {}]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $tie_cell 0]} continue
+    set box [$inst getBBox]
+    lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $pad_width}] [$box yMin] [$box xMin] [$box yMax]]
+    lappend blockages [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $pad_width}] [$box yMax]]
+  }
+  puts "$stage: [expr {[llength $blockages] / 2}] tie cells blocked on either side"
   repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   unlock_cells $locked
   route_changes $::env(ECO_REPORTS)/drc_$mode.rpt
 }

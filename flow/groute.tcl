@@ -27,7 +27,7 @@ report_worst_slack -min -digits 3
 # before the next one reads the arrivals.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set pad_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_8] 0]
+set pad_buffer [lindex [get_lib_cells */$pad_buffer_cell] 0]
 set balance_rounding 0.25
 set_placement_padding -global -left $place_pad -right $place_pad
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1

@@ -3,7 +3,7 @@ source flow/settings.tcl
 source flow/load.tcl
 set_thread_count $route_threads
 
-read_db $build_dir/9_groute_shift.odb
+read_db $build_dir/9_groute.odb
 read_corners
 read_wire_model
 if {![grt::have_routes]} {

@@ -134,6 +134,10 @@ set port_buffer sky130_fd_sc_hd__buf_4
 # Clock tree, repair and antennas
 set cts_threads 8
 set hold_margin 0.05
+# The core tree's delay buffers drive only the next buffer of a chain, where
+# a clkbuf_2 gives about the delay of a clkbuf_8 (0.25 ns at ss) for a
+# third of its internal power.
+set pad_buffer_cell sky130_fd_sc_hd__clkbuf_2
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 

@@ -4,8 +4,10 @@
 # Each buffer is placed 8 um out from the macro edge, which the legalizer
 # takes to the first or second row past the 5 um halo. The buffers of
 # neighbouring pins take turns between three depths two rows apart, so
-# that no row in front of a pin bus fills with them.
-set sram_input_buffer sky130_fd_sc_hd__buf_8
+# that no row in front of a pin bus fills with them. Such a buffer drives
+# only the pin and a few microns of wire, where a buf_2 gives about 0.1 ns
+# of slew at ss, well inside the 0.3 ns that the SRAM inputs are held to.
+set sram_input_buffer sky130_fd_sc_hd__buf_2
 set sram_input_offset 8.0
 set sram_input_step 5.44
 set sram_input_reach 40.0

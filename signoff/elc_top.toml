@@ -21,6 +21,11 @@ sdc = ["constraints/shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/elc_tb_probe_pkg.sv", "tb/sram_model.sv"]
 
+# Power on the workload, release 1.2's 145.7 mW less 5%
+[[goal]]
+figure = "power_mw"
+max = 138.4
+
 # The locked size of 72,000 cells is a ceiling at twice the specification's
 # estimate of 36,000. The synthesized netlist is held to 1.5 times the
 # estimate here.
