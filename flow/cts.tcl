@@ -79,23 +79,18 @@ puts "cts: clk_core drives [llength $core_registers] registers, [llength $core_g
 # Each leaf drives about 26 clock pins, which keeps their slew under 150 ps
 # at the typical corner. Above the leaves each level is sized so that a
 # cell drives about 0.2 pF of wire and pins, where a clkbuf_16 takes about
-# 0.5 ns at the slow corner and a clkinv_16 about 0.3 ns. The leaves and both
+# 0.5 ns at the slow corner and a clkinv_16 about 0.3 ns. The taps and both
 # trunk levels are inverters, and with the root they make four inversions,
-# so every register sees the clock's own phase. Leaves and taps in the sparse
+# so every leaf sees the clock's own phase. Leaves and taps in the sparse
 # parts of the die get fewer pins, so that their nets stay as short as
 # those of the dense parts.
-# A leaf is a clkinv_8, which drives its 0.1 pF as fast as a clkbuf_16 for
-# a quarter of the internal power (6.0 against 14.6 uW at 80 MHz, typical
-# Liberty). Its input takes 20 fF against 7 fF, so the taps are clkbuf_16
-# with five leaves each. With eight, the latest taps drove 0.3 pF and made
-# the east leaves 0.1 ns later than any other on the global routes.
 set tree_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
-set leaf_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
+set tap_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set leaf_size 26
 set leaf_wire 450
 set region_size 500
-set level_fanouts {5 4 3}
+set level_fanouts {8 4 3}
 set tap_wire 600
 set trunk_wire 1000
 set upper_trunk_wire 1500
@@ -162,9 +157,9 @@ proc build_level {nodes fanout max_wire prefix {master ""} {grouping split_point
 
 # Cluster a branch's registers under leaves
 proc build_leaves {iterms prefix} {
-  global leaf_size leaf_wire leaf_inverter
+  global leaf_size leaf_wire
   set nodes [lmap iterm $iterms { list {*}[iterm_location $iterm] $iterm }]
-  build_level $nodes $leaf_size $leaf_wire $prefix $leaf_inverter
+  build_level $nodes $leaf_size $leaf_wire $prefix
 }
 
 # Build the leaves of the ungated registers, region by region
@@ -180,18 +175,17 @@ for {set region 0} {$region < $region_count} {incr region} {
     }
   }
   if {[llength $members]} {
-    lappend leaves {*}[build_leaves $members clkinv_core_leaf_$region]
+    lappend leaves {*}[build_leaves $members clkbuf_core_leaf_$region]
   }
 }
 puts "cts: [llength $leaves] leaves in $region_count regions"
 
 # Place each lane gate at the centre of its registers and give it leaves
-# The gate drives one clkinv_16 beside it, and that inverter drives the
-# gate's leaves, so the gated registers see the phase of the gate's output.
-# Driving its four to ten leaves over the lane itself, a gate left its net
-# with 0.5 to 0.87 ns of slew at ss and took 0.83 to 1.07 ns, and its leaves
-# another 0.5 to 0.65 ns, which made the gated registers the latest sinks of
-# the tree (sign-off run 2).
+# The gate drives one clkbuf_16 beside it, and that buffer drives the
+# gate's leaves. Driving its four to ten leaves over the lane itself, a
+# gate left its net with 0.5 to 0.87 ns of slew at ss and took 0.83 to
+# 1.07 ns, and its leaves another 0.5 to 0.65 ns, which made the gated
+# registers the latest sinks of the tree (sign-off run 2).
 set gated_leaves 0
 foreach gate $core_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -200,8 +194,8 @@ foreach gate $core_gates {
     [[$gate getMaster] getWidth] [[$gate getMaster] getHeight]] x y
   $gate setLocation $x $y
   set suffix [string map {\\ {} [ _ ] _ . _} [$gate getName]]
-  set leaves_of_gate [build_leaves $pins clkinv_gated_$suffix]
-  set gate_driver [clock_buffer $trunk_inverter clkinv_gate_drive_$suffix [list [expr {$x + [[$gate getMaster] getWidth]}] $y]]
+  set leaves_of_gate [build_leaves $pins clkbuf_gated_$suffix]
+  set gate_driver [clock_buffer $tree_buffer clkbuf_gate_drive_$suffix [list [expr {$x + [[$gate getMaster] getWidth]}] $y]]
   [$gate_driver findITerm A] connect $gated_net
   drive_pins $gate_driver [lmap leaf $leaves_of_gate { lindex $leaf 2 }]
   incr gated_leaves [llength $leaves_of_gate]
@@ -216,21 +210,21 @@ foreach iterm $sram_pins {
   lassign [iterm_location $iterm] pin_x pin_y
   set sram [$iterm getInst]
   set box [$sram getBBox]
-  set width [$leaf_inverter getWidth]
+  set width [$tree_buffer getWidth]
   if {$pin_y >= [$box yMax] - $sram_offset} {
     set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $sram_offset}]]
   } else {
     set location [list [expr {[$box xMin] - $sram_offset - $width}] $pin_y]
   }
-  set name "clkinv_sram_[string map {\\ {} [ _ ] _ . _} [$sram getName]]_[[$iterm getMTerm] getName]"
-  set leaf [clock_buffer $leaf_inverter $name $location]
+  set name "clkbuf_sram_[string map {\\ {} [ _ ] _ . _} [$sram getName]]_[[$iterm getMTerm] getName]"
+  set leaf [clock_buffer $tree_buffer $name $location]
   drive_pins $leaf [list $iterm]
   lappend leaves [list {*}[$leaf getLocation] [$leaf findITerm A]]
 }
 puts "cts: [llength $sram_pins] SRAM clock pins with leaves of their own"
 
 # Build the taps over the leaves
-set taps [build_level $leaves [lindex $level_fanouts 0] $tap_wire clkbuf_core_tap $tree_buffer]
+set taps [build_level $leaves [lindex $level_fanouts 0] $tap_wire clkinv_core_tap $tap_inverter]
 puts "cts: [llength $taps] taps"
 
 # Build the trunk over the taps and gates

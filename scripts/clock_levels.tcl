@@ -13,12 +13,12 @@ proc level_of {name master} {
   if {[string match clkbuf_core_repeater_* $name]} { return 2_repeater }
   if {[string match clkinv_core_trunk_1_* $name]} { return 3_trunk_1 }
   if {[string match clkinv_core_trunk_0_* $name]} { return 3_trunk_0 }
-  if {[string match clkbuf_core_tap_* $name]} { return 4_tap }
+  if {[string match clkinv_core_tap_* $name]} { return 4_tap }
   if {[string match *u_core_clock_gate.u_gate $name]} { return 4_gate }
-  if {[string match clkinv_gate_drive_* $name]} { return 4_gate_drive }
-  if {[string match clkinv_core_leaf_* $name]} { return 5_leaf }
-  if {[string match clkinv_sram_* $name]} { return 5_sram_leaf }
-  if {[string match clkinv_gated_* $name]} { return 5_gated_leaf }
+  if {[string match clkbuf_gate_drive_* $name]} { return 4_gate_drive }
+  if {[string match clkbuf_core_leaf_* $name]} { return 5_leaf }
+  if {[string match clkbuf_sram_* $name]} { return 5_sram_leaf }
+  if {[string match clkbuf_gated_* $name]} { return 5_gated_leaf }
   if {[string match clkbuf_pad_* $name]} { return 3_pad }
   if {[regexp {__(clk)?buf_|__dlygate|__clkdlybuf} $master]} { return 5_other_buffer }
   return ""
