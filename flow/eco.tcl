@@ -6,7 +6,7 @@ source flow/clock_tree.tcl
 
 # ECO settings
 set eco_threads 4
-set eco_setup_margin 0.05
+set eco_setup_margin 0.12
 set eco_shift_hold_margin 0.08
 set eco_antenna_rounds 3
 # Nets within eco_near_limit percent of a slew or capacitance limit on the
@@ -308,6 +308,28 @@ if {$mode eq "clock"} {
   repair_timing -hold -hold_margin $eco_shift_hold_margin
 } else {
   repair_timing -hold -hold_margin $hold_margin
+}
+
+# Take out the buffers that drive only antenna diodes
+# The split-load move of repair_timing can hand a net's diodes alone to a new
+# buffer, which then drives its long wire with no sink. On a trial layout
+# such a clkbuf_1 had 2.32 ns of slew and 0.13 pF, which the slew and
+# capacitance repairs leave alone, so the diodes go back to the net ahead.
+set idle {}
+foreach inst [$block getInsts] {
+  if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "SIGNAL" || [llength [$output getBTerms]]} continue
+  set sinks [lmap iterm [$output getITerms] {
+    expr {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}
+  }]
+  if {![llength $sinks]} {
+    lappend idle $inst
+  }
+}
+foreach inst $idle {
+  puts "$stage: [$inst getName] drives only antenna diodes, taken out"
+  bypass_buffer $inst
 }
 
 # Legalize the new and resized cells and the tie cells
