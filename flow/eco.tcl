@@ -156,9 +156,73 @@ proc near_limit_pins {} {
       [dict get $entry ratio] [dict get $entry pin] [expr {$reason eq "" ? "" : ", left out: $reason"}]]
     if {$reason eq ""} {
       lappend kept {*}[dict get $pins $name]
+    } elseif {$reason eq "driven by a macro"} {
+      lappend ::macro_near_nets $name
     }
   }
   return $kept
+}
+
+# Drive a macro output's net from beside the pin
+# Repair leaves a net that a macro drives alone. A read data net whose first
+# cell lies 95 um from the SRAM pin had 28.48 fF against the pin's 27.56 fF
+# on the extracted wires of one layout (release candidate C), so each such
+# net near a limit gets a buffer straight out from the pin, as the SRAM
+# inputs do, which then drives all of the net's other pins. A pin whose
+# buffer would stand in a channel without rows is left as it is and listed.
+set macro_output_buffer sky130_fd_sc_hd__buf_4
+set macro_output_offset 8.0
+proc buffer_macro_outputs {names} {
+  global macro_output_buffer macro_output_offset stage
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set cell [lindex [get_lib_cells */$macro_output_buffer] 0]
+  set master [[ord::get_db] findMaster $macro_output_buffer]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set buffered 0
+  foreach name $names {
+    set net [sta::sta_to_db_net [sta::find_net $name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "$stage: $name has no macro driver"
+    }
+    set box [[$driver getInst] getBBox]
+    set pin [$driver getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    if {[$pin xMin] == [$box xMin]} {
+      set location [list [expr {[$box xMin] / double($dbu) - $macro_output_offset - $width}] [expr {$y - $height / 2}]]
+    } elseif {[$pin xMax] == [$box xMax]} {
+      set location [list [expr {[$box xMax] / double($dbu) + $macro_output_offset}] [expr {$y - $height / 2}]]
+    } elseif {[$pin yMin] == [$box yMin]} {
+      set location [list [expr {$x - $width / 2}] [expr {[$box yMin] / double($dbu) - $macro_output_offset - $height}]]
+    } else {
+      set location [list [expr {$x - $width / 2}] [expr {[$box yMax] / double($dbu) + $macro_output_offset}]]
+    }
+    lassign $location x0 y0
+    set blocked 0
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} continue
+      set area [$blockage getBBox]
+      if {$x0 * $dbu < [$area xMax] && ($x0 + $width) * $dbu > [$area xMin] && $y0 * $dbu < [$area yMax] && ($y0 + $height) * $dbu > [$area yMin]} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      puts "$stage: $name left as it is: a buffer beside its pin would stand in a channel without rows"
+      continue
+    }
+    insert_buffer -buffer_cell $cell -net [sta::find_net $name] -location $location \
+      -buffer_name macro_output_buffer -net_name macro_output_net
+    incr buffered
+  }
+  puts "$stage: $buffered macro output nets near a limit driven from beside the pin"
 }
 
 # Repair again the nets that hold the pins near a limit
@@ -246,10 +310,12 @@ puts "$stage: $spaced clock nets keep their spaced rule and routes"
 # the lane and core trees, which capture data in shift mode too, so they get
 # delay cells rather than an exception.
 if {$mode eq "func"} {
+  set ::macro_near_nets {}
   set near_pins [near_limit_pins]
 }
 global_route -start_incremental
 if {$mode eq "func"} {
+  buffer_macro_outputs $::macro_near_nets
   # Repair judges slew and capacitance on its own view of the wires, which
   # found 23 slew misses where the extracted report of the same database
   # had 199, and left 30 pins up to 5% over the limits (clock tree 19).
@@ -276,7 +342,13 @@ if {$mode eq "func"} {
   }
   puts "$stage: $strengthened weak buffers on long nets made buf_4"
   repair_near_limit_pins $near_pins
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning
+  # Setup is repaired by sizing alone. A buffer that the repair inserts
+  # drives a new net that has no extracted wire, which the timer then takes
+  # from the wire load model (EST-0027). On the extracted layout of release
+  # candidate C a split-load buf_1 that the round read at +0.133 ns came out
+  # at 0.966 ns of delay and left -0.245 ns at ss; resizing the same paths
+  # reached +0.139 ns on the extracted wires of the same layout.
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizedown,sizeup"
 }
 if {$mode eq "clock"} {
   # Balance the core tree's leaves on the extracted wires
