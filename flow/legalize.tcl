@@ -47,7 +47,11 @@ proc move_out_of_channels {} {
     foreach blockage [$block getBlockages] {
       if {![$blockage isSoft]} continue
       set area [$blockage getBBox]
-      if {$x < [$area xMin] || $x > [$area xMax] || $y < [$area yMin] || $y > [$area yMax]} continue
+      # A cell counts as in the channel when any part of it overlaps the
+      # blockage, as the floorplan check counts it. Judged by its centre,
+      # an a222oi_1 that reached 0.92 um into inner channel 1 at its east
+      # end stayed there to the final layout (release candidate D).
+      if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
       set exits {}
       foreach {distance new_x new_y} [list \
         [expr {$x - [$area xMin]}] [expr {[$area xMin] - $margin - [$box getDX]}] [$box yMin] \

@@ -67,8 +67,12 @@ proc drive_sram_inputs {} {
         incr tied
         continue
       }
+      # A driver within the reach is kept only if it is a buffer at least as
+      # strong as the input buffer: an or2_0 30 um from an address pin gave
+      # it 0.478 ns at ss (release candidate D).
       set span [$net getTermBBox]
-      if {[$net getBTerms] eq "" && [$span dx] + [$span dy] <= $sram_input_reach * $dbu} {
+      if {[$net getBTerms] eq "" && [$span dx] + [$span dy] <= $sram_input_reach * $dbu
+          && $driver ne "" && [regexp {__(clk)?buf_([0-9]+)$} [$driver getName] -> - strength] && $strength >= 2} {
         incr beside
         continue
       }
