@@ -14,6 +14,14 @@ Release 1.2 of the block is signed off at the specification's targets
 the budgets below; the figures of this release give what each budget
 leaves.
 
+Release 1.3 (run record Release 1.3: area and power recovery, release run
+3) keeps the outline, the pins, the supplies and the constraints of release
+1.2, and changes only the flow: fewer hold delay cells in shift mode,
+smaller clock and SRAM input buffers, and about 4% less cell area. It
+passes every sign-off check, but its goal of 138.4 mW on the workload is
+not met (142.0 mW), so it is not signed off. The figures and views below
+are release 1.2's; release 1.3's are in the README and its run record.
+
 Views
 -----
 

@@ -695,8 +695,9 @@ Clock trees and scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each clock mux is placed beside its clock pin, and every tree starts at its
-mux. The lane trees are built by OpenROAD's tree builder, with leaves of at
-most 30 sinks within 80 um. The core tree is laid out by the clock tree
+mux. The lane trees are built by OpenROAD's tree builder from
+``clkbuf_8`` and smaller buffers, with leaves of at most 30 sinks within
+120 um. The core tree is laid out by the clock tree
 stage itself from the map of its sinks, level by level from the registers
 up, because the builder's own tree over this die took 7.1 ns at the slow
 corner (sign-off run 1).
@@ -762,7 +763,7 @@ two rounds on placement estimates with the clock wires taken as met4, in two
 rounds on the global routes, and once on the extracted wires of the routed
 layout in the first ECO round. Each time every leaf is judged by the middle of its
 sinks' arrivals. The target is the latest arrival that a leaf can reach once
-its own delay buffers (``sky130_fd_sc_hd__clkbuf_8``, about 0.27 ns each)
+its own delay buffers (``sky130_fd_sc_hd__clkbuf_2``, about 0.24 ns each)
 are taken away, so the insertion delay is what the slowest branch needs.
 Each leaf then gets the number of delay buffers that brings it nearest the
 target from below, which may mean taking some of its own away. The delay
@@ -771,7 +772,13 @@ one for up to eight leaves.
 
 The constraints are read again once the trees exist, so that the uplink
 budget counts from the mean clock arrival, and setup and hold are then
-repaired in functional mode and hold again in shift mode.
+repaired in functional mode and hold again in shift mode. On the routed
+layout, an ECO round repairs hold in shift mode once more on the extracted
+wires, with 0.08 ns, before the functional round. In shift mode every tree
+hangs from ``scan_clk``, so the functional paths between the lane trees and
+the core tree (pointers into their synchronizers, buffer entries into the
+read register) are timed between trees. They capture in a scan test, so
+they get delay cells rather than an exception.
 
 The 8 scan chains are stitched from the placement. The flip-flops of each
 clock tree are ordered along vertical strips (40 um for a lane tree, 100 um

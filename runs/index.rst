@@ -295,6 +295,51 @@ command.
      - 0
      - 0
      - 636,141, 48.3%
+   * - release candidate A (release 1.3)
+     - ``af7ee39``
+     - GDS; sign-off not read (build lost with its machine)
+     - +0.092 (ECO report)
+     - 0
+     - +0.060 (functional, ff); +0.073 (shift, ff)
+     - 0
+     - 7 electrical misses on one net
+     - not read
+   * - release candidate B
+     - ``2a6f53e``
+     - global route (run ended with its machine)
+     - -0.045 (global route)
+     - -0.045
+     - not read
+     - 0
+     - not reached
+     - not read
+   * - release candidate C
+     - ``b75b47d``
+     - GDS, sign-off: setup and one SRAM output capacitance failed
+     - -0.245
+     - -2.658
+     - +0.063 (ECO report, ff)
+     - 0
+     - 0
+     - not read
+   * - release candidate D (working build)
+     - ``ccef4a6``
+     - GDS, sign-off: SIGNOFF OPEN (power goal); floorplan check and SRAM input slew failed
+     - +0.137
+     - 0
+     - +0.064 (ff)
+     - 0
+     - 0
+     - 607,947, 47.7%
+   * - release run 3 (release 1.3)
+     - ``fd7a757``
+     - GDS, full sign-off: SIGNOFF OPEN (power goal); every project check passed
+     - +0.124
+     - 0
+     - +0.065 (reset removal, ff); uplink output hold +0.254 (ff)
+     - 0
+     - 0
+     - 607,986, 47.7%
 
 Records:
 
@@ -310,3 +355,4 @@ Records:
 - Sign-off runs 3 to 5: the last misses and a repeatable synthesis (``signoff-3.rst``)
 - Clock trees 22 to 29: a tree balanced on its own layout (``clock-tree-2.rst``)
 - Release 1.2: one netlist from every checkout, and a core tree balanced on its own layout (``release-2.rst``)
+- Release 1.3: area and power recovery, the candidates and release run 3 (``release-3.rst``)
