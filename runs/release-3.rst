@@ -722,7 +722,7 @@ trial t4, against 126 with ``buf_8`` (5,300 um2 more). Release run 3 holds
 5,335 diodes against release 1.2's 3,116 (5,553 um2 more), where the
 smaller buffers save 2,692 um2 and 0.30 mW. If the extra diodes are the
 buffers', as trial t4 suggests, they cost more area than they save. They
-were kept because the release run was to repeat the layout on which the
+were kept so that the release run stayed close to the layout on which the
 last ECO changes had been checked; a ``buf_4`` was not tried.
 
 Buffers that drive only antenna diodes. Candidate A's ECO functional round

@@ -115,8 +115,8 @@ Known weaknesses:
 - The `buf_2` SRAM input buffers come with about 2,200 more antenna diodes
   than release 1.2's `buf_8` (5,335 against 3,116 in all, 5,553 um2 more),
   where the smaller buffers save 2,692 um2 and 0.30 mW. They were kept
-  because release run 3 repeats the layout on which the last ECO changes
-  were checked; a `buf_4` was not tried.
+  so that release run 3 stayed close to the layout on which the last ECO
+  changes were checked; a `buf_4` was not tried.
 - The 0.3 ns SRAM input limit is the project's report, not a constraint:
   OpenSTA's `set_max_transition` takes no pins (STA-0100), so sign-off holds
   those pins to the constraints' 1.5 ns.
