@@ -909,7 +909,9 @@ and final netlist (``d750a214...``), byte for byte.
    * - CI
      - ``.ci/run`` on a clean clone of ``fd7a757`` with ``CI=true`` and an
        empty ``HOME``, with release run 3 and the working build running
-     - passed in 1,053 s (release 1.2: 1,718 s and 2,497 s)
+     - passed in 1,053 s (release 1.2: 1,718 s and 2,497 s); on a clean
+       clone of the records commit ``54baa2a``, with the machine otherwise
+       idle, in 1,022 s
 
 Figures at ss on sign-off's extraction unless named, against release 1.2
 (release run 2):

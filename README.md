@@ -98,7 +98,8 @@ Closed in release 1.3:
 - `make test` runs its three groups side by side and the synthesis repeat
   check runs its two syntheses side by side: CI passed in 1,053 s on a
   clean clone of `fd7a757`, with two layout runs on the machine at the same
-  time (release 1.2's CI: 1,718 s and 2,497 s).
+  time, and in 1,022 s on `54baa2a` with the machine otherwise idle
+  (release 1.2's CI: 1,718 s and 2,497 s).
 
 Open:
 
@@ -174,8 +175,9 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 
 `build` may be a link to a scratch folder. CI runs `.ci/run` on a clean
 clone with `CI=true` and an empty `HOME`; on commit `fd7a757` it passed in
-1,053 s, with two layout runs on the machine at the same time. Later
-commits change only the README, the run records and the documents.
+1,053 s, with two layout runs on the machine at the same time, and on
+commit `54baa2a` in 1,022 s with the machine otherwise idle. Later commits
+change only the README and the run records.
 
 ## Documents
 
