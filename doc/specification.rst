@@ -303,7 +303,9 @@ The memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind
 SRAM ``2q + 1`` (odd ring words). Word ``w`` of lane ``l``'s ring is at
 address ``128 * (l mod 4) + floor(w / 2)`` in SRAM ``2q + (w mod 2)``.
 Port 0 only writes. Port 1 only reads, for the merger. In shift mode both
-ports are deselected.
+ports are deselected. Each port's clock is gated on its select, so a port
+sees a clock edge only in the cycles that select it and while the core
+reset is asserted (see Clocks, resets and modes).
 
 The quad write arbiter gives lane ``l mod 4 = s`` both write ports in every
 cycle ``k`` with ``k mod 4 = s``, counting core cycles from cycle 0 as
@@ -521,9 +523,45 @@ Clocks, resets and modes
      - tester, shift mode only
 
 Each functional clock enters through ``elc_clock_mux``, which selects
-``scan_clk`` when ``scan_mode`` is 1. Each lane's receive path has an
-``elc_clock_gate`` on its lane enable in each of its two domains, built on
-``sky130_fd_sc_hd__sdlclkp`` with its test enable on ``scan_en``.
+``scan_clk`` when ``scan_mode`` is 1. The clock gates are ``elc_clock_gate``,
+built on ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``, so
+every gate is open in shift and every gated flip-flop stays in its scan
+chain. Each gate's enable is the load condition of the same cycle, and each
+is open while the reset of what it clocks is asserted.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - gate (each)
+     - clock
+     - enable
+     - open in reset
+     - sinks
+   * - ``g_lane[l].u_lane.u_rx_clock_gate``, lane
+     - ``rxclk_l``
+     - lane receive reset released (``rx_rst_n``)
+     - core reset asserted, from ``u_rx_block_reset_sync``
+     - 122 or 123 receiver and buffer write flip-flops
+   * - ``g_lane[l].u_lane.u_core_clock_gate``, lane
+     - ``clk_core``
+     - lane receive reset released (``receive_rst_n``)
+     - core reset asserted
+     - 68 buffer read, decoder and assembly flip-flops
+   * - ``g_sram[i].u_sram.u_write_clock_gate``, SRAM
+     - ``clk_core``
+     - write port selected (``write_enable`` and not ``scan_mode``)
+     - core reset asserted
+     - the macro's ``clk0``
+   * - ``g_sram[i].u_sram.u_read_clock_gate``, SRAM
+     - ``clk_core``
+     - read port selected (``read_enable`` and not ``scan_mode``)
+     - core reset asserted
+     - the macro's ``clk1``
+
+The SRAM read data registers, the elastic buffer entries and every other
+register group are not gated. The gates that were weighed and not taken,
+with their estimated savings, are in the run record Release 1.3: clock
+gating.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -722,8 +760,8 @@ corner (sign-off run 1).
      - one for every 1,800 um of a branch's distance from the mux
    * - upper trunk
      - ``sky130_fd_sc_hd__clkinv_16``
-     - up to 3 lower trunk inverters and lane core clock gates
-   * - lane core clock gate, gate driver
+     - up to 3 lower trunk inverters and clock gates
+   * - clock gate, gate driver
      - ``sky130_fd_sc_hd__sdlclkp_4``, then a ``sky130_fd_sc_hd__clkbuf_16``
        beside it
      - the gate's leaves
@@ -735,7 +773,8 @@ corner (sign-off run 1).
      - up to 8 leaves
    * - leaf
      - ``sky130_fd_sc_hd__clkbuf_16``
-     - up to 26 register clock pins, or one SRAM clock pin
+     - up to 26 register clock pins, or one SRAM clock pin behind its port
+       gate
 
 The registers are split into regions of about 500 and each region into
 leaf clusters, and every upper level groups the nodes below it into groups
@@ -748,8 +787,12 @@ levels cancel, so every register and gate sees the clock's own phase. Each
 lane core clock gate is placed at the centre of its registers, hangs on the
 upper trunk and drives one ``clkbuf_16`` beside it, which drives the gate's
 leaves, since the gate, its driver and its leaves take about as long as a
-lower trunk inverter, a tap and a leaf. Each SRAM clock pin has a leaf
-beside it, grouped under the taps with the register leaves.
+lower trunk inverter, a tap and a leaf. Each SRAM port gate is treated
+the same way. It stands at the nearest free place outside its macro's
+halo, with its driver and one leaf for the macro's clock pin, so the gate
+is reached two levels ahead of the pin and the macro stays balanced with
+the register leaves. Its clock gating check is timed against that earlier
+clock.
 
 The mux drives only the root beside it, and the root only the branch
 drivers, whose inputs are small, so every branch starts on a net of its own

@@ -204,7 +204,7 @@ proc iterm_location {iterm} {
 # Leaves of the core clock tree
 proc core_leaves {} {
   lmap inst [[ord::get_db_block] getInsts] {
-    expr {[regexp {^clkbuf_(core_leaf|gated|sram)_} [$inst getName]] ? $inst : [continue]}
+    expr {[regexp {^clkbuf_(core_leaf|gated)_} [$inst getName]] ? $inst : [continue]}
   }
 }
 

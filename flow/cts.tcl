@@ -53,27 +53,26 @@ foreach inst [$block getInsts] {
 puts "cts: clock muxes beside their pins, muxes and gates resized"
 
 # Gather the core clock's sinks
-# The core clock mux drives the lane core clock gates, the registers and the
-# SRAM clock pins. A gate's registers form a branch of their own.
+# The core clock mux drives the registers and the clock gates, the lane core
+# gates and the SRAM port gates. A gate's sinks form a branch of their own.
 set dbu [$block getDefUnits]
 set core_mux [$block findInst u_core_clock_mux.u_mux]
 set core_net [[$core_mux findITerm X] getNet]
 set core_gates {}
 set core_registers {}
-set sram_pins {}
 foreach iterm [$core_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
-    lappend sram_pins $iterm
+    error "cts: [$inst getName] [[$iterm getMTerm] getName] is on the core clock net, not behind its port gate"
   } elseif {[string match *__sdlclkp_* $master]} {
     lappend core_gates $inst
   } else {
     lappend core_registers $iterm
   }
 }
-puts "cts: clk_core drives [llength $core_registers] registers, [llength $core_gates] clock gates and [llength $sram_pins] SRAM clock pins"
+puts "cts: clk_core drives [llength $core_registers] registers and [llength $core_gates] clock gates"
 
 # Tree settings
 # Each leaf drives about 26 clock pins, which keeps their slew under 150 ps
@@ -180,12 +179,14 @@ for {set region 0} {$region < $region_count} {incr region} {
 }
 puts "cts: [llength $leaves] leaves in $region_count regions"
 
-# Place each lane gate at the centre of its registers and give it leaves
+# Place each gate at the centre of its sinks and give it leaves
 # The gate drives one clkbuf_16 beside it, and that buffer drives the
 # gate's leaves. Driving its four to ten leaves over the lane itself, a
-# gate left its net with 0.5 to 0.87 ns of slew at ss and took 0.83 to
+# lane gate left its net with 0.5 to 0.87 ns of slew at ss and took 0.83 to
 # 1.07 ns, and its leaves another 0.5 to 0.65 ns, which made the gated
-# registers the latest sinks of the tree (sign-off run 2).
+# registers the latest sinks of the tree (sign-off run 2). An SRAM port
+# gate has one sink, so it goes to the nearest free place outside the
+# macro's halo, with its driver and a leaf of its own.
 set gated_leaves 0
 foreach gate $core_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -200,38 +201,19 @@ foreach gate $core_gates {
   drive_pins $gate_driver [lmap leaf $leaves_of_gate { lindex $leaf 2 }]
   incr gated_leaves [llength $leaves_of_gate]
 }
-puts "cts: [llength $core_gates] lane gates, each with a driver and $gated_leaves leaves in all"
-
-# Give each SRAM clock pin a leaf beside it
-# The leaf joins the register leaves under the taps, so the macro is
-# clocked at the depth of the registers around it.
-set sram_offset [expr {round(4 * $dbu)}]
-foreach iterm $sram_pins {
-  lassign [iterm_location $iterm] pin_x pin_y
-  set sram [$iterm getInst]
-  set box [$sram getBBox]
-  set width [$tree_buffer getWidth]
-  if {$pin_y >= [$box yMax] - $sram_offset} {
-    set location [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $sram_offset}]]
-  } else {
-    set location [list [expr {[$box xMin] - $sram_offset - $width}] $pin_y]
-  }
-  set name "clkbuf_sram_[string map {\\ {} [ _ ] _ . _} [$sram getName]]_[[$iterm getMTerm] getName]"
-  set leaf [clock_buffer $tree_buffer $name $location]
-  drive_pins $leaf [list $iterm]
-  lappend leaves [list {*}[$leaf getLocation] [$leaf findITerm A]]
-}
-puts "cts: [llength $sram_pins] SRAM clock pins with leaves of their own"
+puts "cts: [llength $core_gates] clock gates, each with a driver and $gated_leaves leaves in all"
 
 # Build the taps over the leaves
 set taps [build_level $leaves [lindex $level_fanouts 0] $tap_wire clkinv_core_tap $tap_inverter]
 puts "cts: [llength $taps] taps"
 
 # Build the trunk over the taps and gates
-# The lane gates hang on the upper trunk, one level above the taps, because
-# a gate, its driver and its leaves take about as long as a lower trunk
-# inverter, a tap and a leaf, and the gates there see the clock's own phase after the root
-# and the upper trunk. The upper trunk groups its nodes by place alone, so
+# The gates hang on the upper trunk, one level above the taps, because a
+# gate, its driver and its leaves take about as long as a lower trunk
+# inverter, a tap and a leaf, and the gates there see the clock's own phase
+# after the root and the upper trunk. An SRAM port gate is thereby reached
+# two levels ahead of its macro's clock pin, so the macro stays balanced
+# with the register leaves. The upper trunk groups its nodes by place alone, so
 # that the sparse east of the die gets branches of its own.
 set nodes [build_level $taps [lindex $level_fanouts 1] $trunk_wire clkinv_core_trunk_0 $trunk_inverter]
 puts "cts: lower trunk has [llength $nodes] inverters"

@@ -1,7 +1,9 @@
 // SRAM wrapper
 module elc_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -12,6 +14,10 @@ module elc_sram_512x32 (
 
   logic        write_select_n;
   logic        read_select_n;
+  logic        write_clock_enable;
+  logic        read_clock_enable;
+  logic        write_clk;
+  logic        read_clk;
   logic [31:0] unused_write_port_data;
   logic [31:0] macro_read_data;
 
@@ -19,16 +25,36 @@ module elc_sram_512x32 (
   assign write_select_n = ~(write_enable & ~scan_mode);
   assign read_select_n = ~(read_enable & ~scan_mode);
 
+  // Gate each port's clock on its select
+  // The gates also open while the core reset is asserted, as the lane gates
+  // do, so a four-state start can't leave a gate's latch unknown in reset.
+  assign write_clock_enable = ~write_select_n | ~rst_n;
+  assign read_clock_enable = ~read_select_n | ~rst_n;
+
+  elc_clock_gate u_write_clock_gate (
+    .clk       (clk),
+    .enable    (write_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  elc_clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (read_clock_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
   // Port 0 only writes and port 1 only reads
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (write_clk),
     .csb0   (write_select_n),
     .web0   (1'b0),
     .wmask0 (4'hF),
     .addr0  (write_address),
     .din0   (write_data),
     .dout0  (unused_write_port_data),
-    .clk1   (clk),
+    .clk1   (read_clk),
     .csb1   (read_select_n),
     .addr1  (read_address),
     .dout1  (macro_read_data)

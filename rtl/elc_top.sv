@@ -207,7 +207,9 @@ module elc_top #(
   for (genvar i = 0; i < Srams; i++) begin : g_sram
     elc_sram_512x32 u_sram (
       .clk           (core_clk),
+      .rst_n         (core_rst_n),
       .scan_mode     (scan_mode),
+      .scan_en       (scan_en),
       .write_enable  (write_enable[i]),
       .write_address (write_address[9*i +: 9]),
       .write_data    (write_data[32*i +: 32]),

@@ -151,8 +151,9 @@ foreach channel $channels {
     if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
     lassign [$inst getLocation] x y
     if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} continue
-    # The SRAM wrappers' own registers belong beside the macro pins, and the
-    # clock muxes beside their clock pins or at their trees' roots
+    # The SRAM wrappers' own registers and port clock gates belong beside the
+    # macro pins, and the clock muxes beside their clock pins or at their
+    # trees' roots
     if {[string match {g_sram\[*} [plain [$inst getName]]]} continue
     if {[string match *clock_mux.u_mux [$inst getName]]} continue
     if {![regexp {__(buf|clkbuf|inv|clkinv|tapvpwrvgnd|dlygate|clkdlybuf|conb)} [[$inst getMaster] getName]]} {

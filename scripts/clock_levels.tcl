@@ -5,7 +5,7 @@ source scripts/layout_timing.tcl
 # Sort the core clock tree's pins into levels
 # Each level is read at the output of its cells, and the sinks at their
 # clock pins. Buffers of the tree builder behind the lane gates count as
-# gated leaves.
+# gated leaves, and the leaves behind the SRAM port gates as SRAM leaves.
 proc level_of {name master} {
   if {[string match *u_core_clock_mux.u_mux $name]} { return 1_mux }
   if {$name eq "clkinv_core_root"} { return 2_root }
@@ -15,9 +15,11 @@ proc level_of {name master} {
   if {[string match clkinv_core_trunk_0_* $name]} { return 3_trunk_0 }
   if {[string match clkinv_core_tap_* $name]} { return 4_tap }
   if {[string match *u_core_clock_gate.u_gate $name]} { return 4_gate }
+  if {[string match g_sram*_clock_gate.u_gate $name]} { return 4_sram_gate }
+  if {[string match clkbuf_gate_drive_g_sram_* $name]} { return 4_sram_gate_drive }
   if {[string match clkbuf_gate_drive_* $name]} { return 4_gate_drive }
   if {[string match clkbuf_core_leaf_* $name]} { return 5_leaf }
-  if {[string match clkbuf_sram_* $name]} { return 5_sram_leaf }
+  if {[string match clkbuf_gated_g_sram_* $name]} { return 5_sram_leaf }
   if {[string match clkbuf_gated_* $name]} { return 5_gated_leaf }
   if {[string match clkbuf_pad_* $name]} { return 3_pad }
   if {[regexp {__(clk)?buf_|__dlygate|__clkdlybuf} $master]} { return 5_other_buffer }
