@@ -322,7 +322,23 @@ if {$mode eq "func"} {
   # Repairing to 10% inside the limits also put buffers on the SRAM read
   # data nets beside the macro pins, where the detailed router then left
   # 453 shorts and 66 spacing markers, so repair keeps the limits.
+  # Repair also counts a net's antenna diodes against the SRAM view's
+  # default fanout limit of 4: it split a read data net with eight diodes
+  # between two clkdlybuf4s15_1 that the legalizer put 400 um from the pin,
+  # which left the pin at 106 fF against 27.56 fF (release 1.3 trial). The
+  # macro output nets are therefore held through it, and a macro output
+  # near a limit gets its buffer beside the pin above.
+  set held_macro_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [left_out_reason $net] ne "driven by a macro"} continue
+    $net setDoNotTouch 1
+    lappend held_macro_nets $net
+  }
   repair_design
+  foreach net $held_macro_nets {
+    $net setDoNotTouch 0
+  }
+  puts "$stage: [llength $held_macro_nets] macro output nets held through the general repair"
   # Repair buffered a 640 um scan net with 18 antenna diodes by a clkbuf_1
   # (sign-off run 4), so each buf_1, buf_2, clkbuf_1 and clkbuf_2 on a
   # signal net whose pins span more than 250 um becomes a buf_4, by the

@@ -5,9 +5,13 @@
 # takes to the first or second row past the 5 um halo. The buffers of
 # neighbouring pins take turns between three depths two rows apart, so
 # that no row in front of a pin bus fills with them. Such a buffer drives
-# only the pin and a few microns of wire, where a buf_2 gives about 0.1 ns
+# only the pin and a few microns of wire, where a buf_4 gives about 0.1 ns
 # of slew at ss, well inside the 0.3 ns that the SRAM inputs are held to.
-set sram_input_buffer sky130_fd_sc_hd__buf_2
+# The buffer's input gate also ends the long net ahead of it, and a buf_2
+# there took 1,589 more antenna diodes than a buf_4 on the same placement,
+# 3,976 um2 against the 673 um2 that the smaller buffers save (release 1.3
+# trial).
+set sram_input_buffer sky130_fd_sc_hd__buf_4
 set sram_input_offset 8.0
 set sram_input_step 5.44
 set sram_input_reach 40.0

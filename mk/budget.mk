@@ -55,3 +55,14 @@ budget: scripts/stage_cells.tcl scripts/power_groups.tcl scripts/cell_budget.py
 	  --databases $(BUDGET_STAGES) --hold $(BUDGET_HOLD) $(if $(BUDGET_BEFORE),--before $(BUDGET_BEFORE)) \
 	  --signoff $(BUDGET_SIGNOFF) --power $(BUDGET_OUT)/power.tsv --limits signoff/elc_top.limits.toml \
 	  --out $(BUDGET_OUT) | tee $(BUDGET_OUT)/budget.log
+
+# Clock gate candidates of a layout, from its budget and its workload activity
+# The budget comes first (make budget with the same folders).
+.PHONY: gate-candidates
+gate-candidates: scripts/register_clocks.tcl scripts/gate_candidates.py
+	@if [ ! -f $(BUDGET_OUT)/instances.tsv ]; then echo "gate-candidates: $(BUDGET_OUT)/instances.tsv does not exist, run make budget"; exit 1; fi
+	@set -o pipefail; ODB=$(BUDGET_FLOW)/final.odb OUT=$(BUDGET_OUT)/register_clocks.tsv \
+	  $(OPENROAD) -threads 1 scripts/register_clocks.tcl 2>&1 | tee $(BUDGET_OUT)/register_clocks.log | grep -E '^(register_clocks:|Error)'
+	python3 scripts/gate_candidates.py --instances $(BUDGET_OUT)/instances.tsv \
+	  --activity $(BUDGET_SIGNOFF)/activity/activity.tcl --clocks $(BUDGET_OUT)/register_clocks.tsv \
+	  --out $(BUDGET_OUT)/gate_candidates.rpt

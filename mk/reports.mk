@@ -64,3 +64,10 @@ sram-pin-slew-fails: scripts/sram_pin_slew.tcl $(LAYOUT_TIMING_SCRIPTS)
 	else \
 	  tail -5 $(REPORTS)/sram_pin_slew_fails.log; echo "sram_pin_slew ended without judging the SRAM inputs"; exit 1; \
 	fi
+
+# Worst slack of the clock gate enables and the SRAM pins in every mode and
+# corner, read from sign-off's timing tables; it judges nothing
+GATE_TIMING_DIR ?= build/signoff/elc_top/timing
+.PHONY: gate-timing
+gate-timing: scripts/gate_timing.py
+	python3 scripts/gate_timing.py --timing $(GATE_TIMING_DIR) --out $(REPORTS)/gate_timing.rpt
