@@ -82,12 +82,15 @@ puts "cts: clk_core drives [llength $core_registers] registers and [llength $cor
 # trunk levels are inverters, and with the root they make four inversions,
 # so every leaf sees the clock's own phase. Leaves and taps in the sparse
 # parts of the die get fewer pins, so that their nets stay as short as
-# those of the dense parts.
+# those of the dense parts. A leaf of 26 pins whose net was estimated at
+# 446 um drove 0.138 pF and gave 152 ps at tt, and every leaf over 135 ps
+# was estimated above 380 um (release 1.3 trial), so leaf nets are held
+# to 380 um.
 set tree_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set tap_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set leaf_size 26
-set leaf_wire 450
+set leaf_wire 380
 set region_size 500
 set level_fanouts {8 4 3}
 set tap_wire 600
