@@ -104,8 +104,9 @@ $(FLOW)/10_route.odb: $(FLOW)/route.hash
 # ECO rounds
 # Each round reads the SPEF of its input, extracted in sessions of their own.
 # The first balances the core tree's leaves, the second repairs hold in shift
-# mode and the third repairs the functional mode. The last sessions extract
-# the result and report both modes on it.
+# mode, the third repairs the functional mode and the fourth resizes for
+# setup on the third's extracted wires. The last sessions extract the result
+# and report both modes on it.
 ECO := $(FLOW)/eco
 ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 eco_extract = for corner in $(ECO_CORNERS); do ECO_DB=$(1) ECO_CORNER=$$corner ECO_SPEF=$(2)/$$corner.spef $(OPENROAD) flow/eco_extract.tcl || exit 1; done
@@ -116,7 +117,9 @@ $(FLOW)/11_eco.odb: $(FLOW)/eco.hash
 	$(call run_stage,eco_extract_balance,$(call eco_extract,$(ECO)/10_balance.odb,$(ECO)/balance))
 	$(call run_stage,eco_shift,ECO_MODE=shift ECO_INPUT=$(ECO)/10_balance.odb ECO_OUTPUT=$(ECO)/10_shift.odb ECO_PARASITICS=$(ECO)/balance ECO_REPORTS=$(ECO)/shift $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract_shift,$(call eco_extract,$(ECO)/10_shift.odb,$(ECO)/shift))
-	$(call run_stage,eco_func,ECO_MODE=func ECO_INPUT=$(ECO)/10_shift.odb ECO_OUTPUT=$@ ECO_PARASITICS=$(ECO)/shift ECO_REPORTS=$(ECO)/func $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_func,ECO_MODE=func ECO_INPUT=$(ECO)/10_shift.odb ECO_OUTPUT=$(ECO)/10_func.odb ECO_PARASITICS=$(ECO)/shift ECO_REPORTS=$(ECO)/func $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco_extract_func,$(call eco_extract,$(ECO)/10_func.odb,$(ECO)/repaired))
+	$(call run_stage,eco_setup,ECO_MODE=setup ECO_INPUT=$(ECO)/10_func.odb ECO_OUTPUT=$@ ECO_PARASITICS=$(ECO)/repaired ECO_REPORTS=$(ECO)/setup $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_extract_final,$(call eco_extract,$@,$(ECO)/final))
 	$(call run_stage,eco_report_func,ECO_MODE=func ECO_INPUT=$@ ECO_PARASITICS=$(ECO)/final ECO_REPORTS=$(ECO)/final $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,eco_report_shift,ECO_MODE=shift ECO_INPUT=$@ ECO_PARASITICS=$(ECO)/final ECO_REPORTS=$(ECO)/final $(OPENROAD) flow/eco.tcl)

@@ -17,6 +17,7 @@ set eco_near_margin 15
 set eco_constraints {
   clock {constraints/func.sdc constraints/func_scan.sdc}
   func {constraints/func.sdc constraints/func_scan.sdc}
+  setup {constraints/func.sdc constraints/func_scan.sdc}
   shift {constraints/shift.sdc}
 }
 set_thread_count $eco_threads
@@ -291,7 +292,7 @@ proc hold_clock_inputs {net} {
   return $held
 }
 set held {}
-foreach port [get_ports [dict get {clock scan_clk func scan_clk shift {clk_core rxclk[*]}} $mode]] {
+foreach port [get_ports [dict get {clock scan_clk func scan_clk setup scan_clk shift {clk_core rxclk[*]}} $mode]] {
   lappend held {*}[hold_clock_inputs [[$block findBTerm [get_full_name $port]] getNet]]
 }
 puts "$stage: [llength $held] nets and buffers of the other mode's clock inputs held"
@@ -364,6 +365,14 @@ if {$mode eq "func"} {
   # candidate C a split-load buf_1 that the round read at +0.133 ns came out
   # at 0.966 ns of delay and left -0.245 ns at ss; resizing the same paths
   # reached +0.139 ns on the extracted wires of the same layout.
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizedown,sizeup"
+}
+if {$mode eq "setup"} {
+  # Resize the paths that the functional round left short
+  # That round times every net that its repairs touch from the wire load
+  # model: it read a path of the release 1.3 working build at -0.010 ns
+  # that came out at -0.379 ns on the extracted wires. This round repairs
+  # nothing else, so every net that it times keeps its extracted wires.
   repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizedown,sizeup"
 }
 if {$mode eq "clock"} {

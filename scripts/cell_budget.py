@@ -32,7 +32,7 @@ RULES = [
      r"__clk(buf|inv)_\d+$"),
     ("hold", r"^hold\d+$", BUFFERS),
     ("sram_input", r"^sram_input_buffer\d*$", r"__buf_\d+$"),
-    ("repair", r"^(place|wire|split|max_length|max_cap|rebuffer|load_slew|gain)\d*$", BUFFERS),
+    ("repair", r"^(place|wire|split|max_length|max_cap|rebuffer|load_slew|gain|fanout|macro_output_buffer)\d*$", BUFFERS),
 ]
 CAUSES = {
     "lockup": "scan lockup latches",
