@@ -160,3 +160,82 @@ passes.
        bits), 84 in all at 12 lanes, and is counted in the channel budget.
      - global-route overflow map of the first placed design
      - pass: no overflow at global route of placement 9
+
+Clock gating (release 1.3)
+--------------------------
+
+The SRAM port clock gates of release 1.3 were read against the plan for
+breaks in ordinary operation, at reset, lane enable, stopped clocks and
+scan, and against the timing and power budgets, before design work. The
+RTL change was then read against the specification before its first
+synthesis. It is a change after the freeze at ``5a1ef96``, and its reason
+is the power table of release run 3, which put the SRAMs' 26.6 mW of
+Liberty power on their clock pins, whether a port was selected or not (run
+record Release 1.3: clock gating).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - outcome
+   * - G1
+     - serious
+     - In a gate-level start where the core reset synchronizer begins at
+       0, ``core_rst_n`` is low from time zero and never falls, so
+       registers are cleared only by a clock edge during reset. A gate that
+       opens only on a write or an event stays closed, and the first read
+       after reset differs from the model.
+     - Every new gate is open while the core reset is asserted, as the lane
+       gates are.
+     - sign-off's gate-level simulation of both netlists, every start, and
+       the four-state reset simulation
+     - pass: sign-off's gate-level simulation, 24 of 24 runs of both netlists
+       and every start, and the four-state reset simulation (release run 4,
+       ``23a689a``); the reset term alone is shown by no test (mutant 13, set
+       aside by sign-off's rule)
+   * - G2
+     - serious
+     - A group of eight registers loaded in a quarter of the cycles saves
+       about 20 uW of clock pin power, but its gate, driver and branch cost
+       more and use clk_core balance.
+     - A gate is taken only where its saving exceeds its whole cost, SRAM
+       ports first.
+     - table of candidates from release run 3, and power by group of the
+       release layout
+     - pass: the twelve SRAM port gates, 14.37 mW net on the estimate; on the
+       trial layout the SRAMs' Liberty power fell by 14.74 mW for 0.29 mW of
+       gates, drivers and leaves; no register group was gated
+   * - G3
+     - serious
+     - An SRAM port gate beside the macro delays the macro's clock pin by
+       most of a nanosecond at ss, against 0.1 ns of insertion and
+       0.095 ns of skew margin, and takes the same delay from the
+       half-cycle read from ``dout1``.
+     - Each SRAM port gate hangs on the upper trunk, two levels ahead of
+       its pin, and the balance and the clock report are judged at the SRAM
+       pins.
+     - clock report at ss and ff with the SRAM pins as sinks, and SRAM
+       setup and hold in sign-off's timing at every corner
+     - pass at the SRAM pins: clk_core 3.092 ns insertion and 0.353 ns skew at ss with
+       the SRAM pins as sinks; SRAM inputs +0.320 ns setup at ss, +0.513 ns
+       hold at ff; gate enables +0.347 ns setup at ss, +1.220 ns hold at ff
+       (release run 4)
+   * - G4
+     - serious
+     - Gating the elastic buffer entries adds a second gate level to each
+       lane tree, about 1 ns at ss, for at most 1.5 mW.
+     - The entries stay ungated.
+     - clock report of every rxclk tree against release run 3
+     - pass: every rxclk tree within 2.519 ns and 0.178 ns (release run 3: at most
+       2.599 ns and 0.193 ns)
+
+The reading of the RTL change found nothing serious. It noted that an idle
+read port now holds its last word on ``dout1``, so the four-state reset
+simulation no longer shows an idle port as unknown once it has been read,
+and that the write port gates of SRAMs 1, 3 and 5, whose ``clk0`` faces the
+column channel, are moved into the rows by legalization.

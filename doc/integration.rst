@@ -14,13 +14,16 @@ Release 1.2 of the block is signed off at the specification's targets
 the budgets below; the figures of this release give what each budget
 leaves.
 
-Release 1.3 (run record Release 1.3: area and power recovery, release run
-3) keeps the outline, the pins, the supplies and the constraints of release
-1.2, and changes only the flow: fewer hold delay cells in shift mode,
-smaller clock and SRAM input buffers, and about 4% less cell area. It
-passes every sign-off check, but its goal of 138.4 mW on the workload is
-not met (142.0 mW), so it is not signed off. The figures and views below
-are release 1.2's; release 1.3's are in the README and its run record.
+Release 1.3 keeps the outline, the pins, the supplies and the constraints
+of release 1.2. Its flow needs fewer hold delay cells in shift mode and
+smaller clock and SRAM input buffers (run record Release 1.3: area and power
+recovery), and each SRAM port clock is gated on its select, which brings
+the workload's power to about 128 mW (run record Release 1.3: clock
+gating). The gates are inside the block and need nothing at the top:
+``scan_en`` opens them in shift, as it opens the lane gates. Release 1.3 is
+not signed off yet, since its release run missed setup and the clock pin
+slew limit. The figures and views below are therefore release 1.2's, and
+no view was written for a release 1.3 layout.
 
 Views
 -----

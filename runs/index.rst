@@ -340,6 +340,33 @@ command.
      - 0
      - 0
      - 607,986, 47.7%
+   * - clock gating trial (working build)
+     - ``8bdca4f``
+     - GDS, full sign-off: SIGNOFF FAIL (clock pin slew 152.2 ps, 25 slew and 5 capacitance misses); power 127.84 mW
+     - +0.118
+     - 0
+     - +0.059 (ff)
+     - 0
+     - 0
+     - 614,323, 47.8%
+   * - trial with ``buf_4`` SRAM inputs (working build)
+     - ``8bdca4f`` and ``buf_4``
+     - GDS, ECO report only: 0 slew and 1 capacitance miss
+     - +0.125 (ECO report)
+     - 0
+     - +0.060 (ECO report, ff)
+     - 0
+     - 0
+     - 611,041
+   * - release run 4
+     - ``23a689a``
+     - GDS, full sign-off: SIGNOFF FAIL (setup, clock pin slew); power 128.02 mW; every project check passed
+     - -0.380
+     - -8.753
+     - +0.061 (ff); uplink output hold +0.070 (ff)
+     - 0
+     - 0
+     - 611,194, 47.8%
 
 Records:
 
@@ -356,3 +383,4 @@ Records:
 - Clock trees 22 to 29: a tree balanced on its own layout (``clock-tree-2.rst``)
 - Release 1.2: one netlist from every checkout, and a core tree balanced on its own layout (``release-2.rst``)
 - Release 1.3: area and power recovery, the candidates and release run 3 (``release-3.rst``)
+- Release 1.3: clock gating, the gate candidates, the trials and release run 4 (``release-4.rst``)
