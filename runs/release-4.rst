@@ -464,8 +464,10 @@ an entry decode whose ``nand4_1`` and ``nor2_1`` each drive the five load
 muxes of an entry, behind two repeaters, for about 10.7 ns of data path at
 ss. Sizing alone on a routed layout does not recover that. A fix at the tree
 or placement stage, or a registered entry select in the RTL, was not tried.
-The sign-off run of this working build had not ended when this record was
-written.
+``make signoff`` on this working build (8 threads, beside CI) gave SIGNOFF
+FAIL: 27 passed; slack (-0.184 ns at ss, 17 endpoints, 1.257 ns in all) and
+clocks (the same leaf at 151.65 ps) failed, as the ECO's report had shown.
+Its project checks were not read for this record.
 
 Power
 -----
@@ -560,9 +562,8 @@ buffers were counted together.
 Not checked
 -----------
 
-- No release run of ``96769d5`` was made, and sign-off was not run on its
-  working build in this record; its figures are the ECO's own report on
-  the extracted wires.
+- No release run of ``96769d5`` was made, and its working build's project
+  checks were not read.
 - The views were not written for a release 1.3 layout, and
   ``doc/integration.rst`` keeps release 1.2's figures.
 - ``make shift-hold-need`` was not run on a release 1.3 layout of this
@@ -571,4 +572,6 @@ Not checked
   upper bounds.
 - ``buf_8`` SRAM input buffers were not run on this placement.
 - The cause of the uplink output hold loss (+0.070 ns at ff) was not traced.
-- CI was not run on the commits of this record before they landed.
+- CI (``.ci/run`` on a clean clone with ``CI=true`` and an empty ``HOME``)
+  passed on ``4134143`` in 1,173 s, with the sign-off run of ``96769d5``
+  on the machine at the same time.

@@ -20,8 +20,8 @@ FAIL: 27 checks passed, and slack (setup -0.380 ns at ss) and clocks
 check passed. The working build
 of the same commit gave the same netlist and final DEF, byte for byte.
 Commit `96769d5` adds an ECO round that resizes for setup on the extracted
-wires; on the working build of that commit the ECO's report reads
--0.184 ns at ss on the extracted wires (from -0.379 ns), and the clock pin
+wires; `make signoff` on the working build of that commit reads -0.184 ns
+at ss (from -0.380 ns) and still fails slack and clocks, since the clock pin
 slew miss is not mended.
 Release 1.3 is therefore not signed off. Release 1.2 (flow of commit
 `4c620bf`, record `runs/release-2.rst`) remains the last release that
@@ -98,9 +98,9 @@ Open:
 - Setup at ss, -0.380 ns in release run 4 on the path from lane 7's queue
   tail pointer to its queue entry 20. The ECO's functional round had timed
   that path's rebuffered nets from the wire load model. On the working
-  build of `96769d5` the new setup round brings it to -0.184 ns (the ECO's
-  report on the extracted wires), still a miss; no release run was made of
-  that commit.
+  build of `96769d5` the new setup round brings it to -0.184 ns
+  (sign-off, 17 endpoints), still a miss; no release run was made of that
+  commit.
 - Uplink output hold at ff: +0.070 ns in release run 4, under the +0.20 ns
   margin that release 1.3 keeps (release run 3: +0.254 ns).
 - Clock pin slew at tt: one core leaf of 25 register bank pins gave
@@ -183,8 +183,8 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 `build` may be a link to a scratch folder. CI runs `.ci/run` on a clean
 clone with `CI=true` and an empty `HOME`; on commit `fd7a757` it passed in
 1,053 s, with two layout runs on the machine at the same time, and on
-commit `54baa2a` in 1,022 s with the machine otherwise idle. It was not run
-by hand on the commits of release run 4 and after.
+commit `54baa2a` in 1,022 s with the machine otherwise idle, and on commit
+`4134143` in 1,173 s with a sign-off run on the machine at the same time.
 
 ## Documents
 
