@@ -31,7 +31,7 @@ Each lane runs in two clock domains. The receiver runs on the lane's own
        barrel shift, buffer write side
    * - elastic buffer (``elc_elastic_buffer``)
      - both
-     - 8 x 10-bit store, Gray pointers and their synchronizers, read register
+     - 8 x 11-bit store, Gray pointers and their synchronizers, read register
    * - 8b/10b decoder (``elc_decoder_8b10b``)
      - clk_core
      - code and running-disparity check, K flag
@@ -70,7 +70,8 @@ in bit 0. Bit 9 is sent first on the link. The comma is K28.5
 (``0011111010`` at negative running disparity, ``1100000101`` at positive).
 Idle is a stream of K28.5.
 
-A hit is four data characters, first byte in bits 31:24.
+A hit is four data characters, first byte in bits 31:24. Hits can follow
+each other back to back or with K28.5 between them.
 
 .. list-table:: Hit word
    :header-rows: 1
@@ -116,18 +117,23 @@ The alignment state machine has three states.
      - candidate := that offset, go to CHECK (alignment is lost)
 
 A comma is a candidate equal to either form of K28.5. When commas are found
-at several offsets in one cycle, the lowest offset counts. In every cycle
-that begins in LOCKED, the character at the locked offset is written into
-the elastic buffer at the next rising edge of ``rxclk``. Nothing is written
-in a cycle that begins in SEARCH or CHECK, so the comma that locks the lane
-is not written, and the character in the cycle that loses alignment is. The state ``aligned`` (LOCKED) is sent to ``clk_core`` through a
-two-flop synchronizer, and every fall of the synchronized level counts one
-alignment loss.
+at several offsets in one cycle, the lowest offset counts. The character at
+the locked offset is written into the elastic buffer at the next rising
+edge of ``rxclk`` in every cycle that begins in LOCKED, and in the cycle in
+which a comma at the candidate offset takes CHECK to LOCKED. That locking
+comma is written with a start mark, so the core side learns the link's
+running disparity and framing from it at every lock. Nothing else is
+written in a cycle that begins in SEARCH or CHECK. The character in the
+cycle that loses alignment is written, without a start mark. The state
+``aligned`` (LOCKED) is sent to ``clk_core`` through a two-flop
+synchronizer, and every fall of the synchronized level counts one alignment
+loss.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-The buffer has 8 entries of 10 bits. The write pointer and the read pointer
+The buffer has 8 entries of 11 bits, the character and its start mark.
+The write pointer and the read pointer
 are 4-bit binary counts (3 index bits and a wrap bit) kept with a 4-bit Gray
 copy in a register of their own. The write side updates entry and Gray write
 pointer at the same ``rxclk`` edge. The Gray write pointer is synchronized
@@ -147,21 +153,30 @@ per ``clk_core`` cycle.
 8b/10b decoder and hit assembly
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The decoder follows the standard 8b/10b code (IEEE 802.3 clause 36). Its
-running disparity starts negative when the lane leaves reset. A character
-in neither column of the code table is a code error only. A character found
-only in the column of the other running disparity is a disparity error.
+The decoder follows the standard 8b/10b code (IEEE 802.3 clause 36). A
+character with the start mark, which is always the locking comma, is judged
+at either running disparity. Every other character is judged against the
+running disparity left by the character before it. A character in neither
+column of the code table is a code error only. A character found only in
+the column of the other running disparity is a disparity error.
 After every character, one in error included, the running disparity follows
 the sub-block rule of the standard. Each 6-bit and then each 4-bit sub-block
 leaves it positive when the sub-block has more ones than zeros or is
 ``000111`` or ``0011``, negative when it has more zeros or is ``111000`` or
-``1100``, and unchanged otherwise. Each
-error is counted once per character, in the lane's counters.
+``1100``, and unchanged otherwise. The sub-blocks of K28.5 are never
+neutral, so the running disparity after a locking comma is that of the link.
+Each error is counted once per character, in the lane's counters.
 
-The assembly keeps a byte count from 0 to 3. A K character, a code error or
-a disparity error sets the count to 0 and discards the partial hit. A valid
-data character is shifted in, and the fourth one completes a hit. The
-decoder and the assembly form one pipeline stage.
+The assembly keeps a byte count from 0 to 3 and a framed flag, which the
+lane reset clears. A K character without an error sets the flag, sets the
+count to 0 and discards the partial hit. A code error or a disparity error
+clears the flag, sets the count to 0 and discards the partial hit. While
+the flag is set, a valid data character is shifted in, and the fourth one
+completes a hit. While it is clear, data characters are discarded. After a
+link error no hit is therefore assembled until the next K character, and
+the hits from the error to that K are lost. Every lock writes its comma, so
+the framing also restarts at each lock. The decoder and the assembly form
+one pipeline stage.
 
 The next stage adds the lane offset (0 to 8) to the crossing number and
 compares the amplitude with the lane threshold. A hit whose amplitude is
@@ -549,16 +564,22 @@ is open while the reset of what it clocks is asserted.
      - 68 buffer read, decoder and assembly flip-flops
    * - ``g_sram[i].u_sram.u_write_clock_gate``, SRAM
      - ``clk_core``
-     - write port selected (``write_enable`` and not ``scan_mode``)
+     - write port selected (``write_enable`` and not ``scan_mode``) in
+       this cycle or the one before
      - core reset asserted
      - the macro's ``clk0``
    * - ``g_sram[i].u_sram.u_read_clock_gate``, SRAM
      - ``clk_core``
-     - read port selected (``read_enable`` and not ``scan_mode``)
+     - read port selected (``read_enable`` and not ``scan_mode``) in this
+       cycle or the one before
      - core reset asserted
      - the macro's ``clk1``
 
-The SRAM read data registers, the elastic buffer entries and every other
+The macro registers each port's select at its clock edge and keeps that
+port's word line and sense enables driven from it until the next edge, so
+an SRAM port gate passes one deselecting edge after the port's last
+access. A port is then never held selected while its clock is stopped. The
+SRAM read data registers, the elastic buffer entries and every other
 register group are not gated. The gates that were weighed and not taken,
 with their estimated savings, are in the run record Release 1.3: clock
 gating.

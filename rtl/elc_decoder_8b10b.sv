@@ -3,6 +3,7 @@ module elc_decoder_8b10b (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       valid,
+  input  logic       start,
   input  logic [9:0] data,
 
   output logic [7:0] decoded_byte,
@@ -166,8 +167,9 @@ module elc_decoder_8b10b (
   assign fits_minus = data_fits_minus || (k28_fits && (block6 == 6'b001111));
   assign fits_plus = data_fits_plus || (k28_fits && (block6 == 6'b110000));
 
+  // Judge the locking comma at either running disparity
   assign not_in_code = !fits_minus && !fits_plus;
-  assign wrong_disparity = !not_in_code && !(disparity_q ? fits_plus : fits_minus);
+  assign wrong_disparity = !not_in_code && !start && !(disparity_q ? fits_plus : fits_minus);
 
   // Follow the running disparity of each block
   always_comb begin

@@ -1,17 +1,17 @@
 // Elastic buffer
 module elc_elastic_buffer (
-  input  logic       write_clk,
-  input  logic       write_rst_n,
-  input  logic       write_request,
-  input  logic [9:0] write_data,
+  input  logic        write_clk,
+  input  logic        write_rst_n,
+  input  logic        write_request,
+  input  logic [10:0] write_data,
 
-  input  logic       read_clk,
-  input  logic       read_rst_n,
-  output logic       read_valid,
-  output logic [9:0] read_data
+  input  logic        read_clk,
+  input  logic        read_rst_n,
+  output logic        read_valid,
+  output logic [10:0] read_data
 );
 
-  logic [9:0] entry_q [8];
+  logic [10:0] entry_q [8];
   logic [3:0] write_binary_q;
   logic [3:0] write_gray_q;
   logic [3:0] write_binary_next;
@@ -25,7 +25,7 @@ module elc_elastic_buffer (
   logic [3:0] write_gray_synced;
   logic       not_empty;
   logic       read_valid_q;
-  logic [9:0] read_data_q;
+  logic [10:0] read_data_q;
 
   // Bring the read pointer into the write domain
   elc_sync #(

@@ -12,29 +12,36 @@ module elc_hit_assembly (
 );
 
   logic [1:0]  count_q;
+  logic        framed_q;
   logic [31:0] hit_q;
   logic        hit_valid_q;
+  logic        data_taken;
 
-  // Shift data bytes in and restart on a K or a bad character
+  // Frame hits from a K and drop data after a bad character until the next K
+  assign data_taken = valid && framed_q && !decoded_k && !character_error;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_q <= '0;
+      framed_q <= 1'b0;
       hit_valid_q <= 1'b0;
     end else begin
       hit_valid_q <= 1'b0;
-      if (valid) begin
-        if (decoded_k || character_error) begin
-          count_q <= '0;
-        end else begin
-          count_q <= count_q + 2'd1;
-          hit_valid_q <= (count_q == 2'd3);
-        end
+      if (valid && character_error) begin
+        count_q <= '0;
+        framed_q <= 1'b0;
+      end else if (valid && decoded_k) begin
+        count_q <= '0;
+        framed_q <= 1'b1;
+      end else if (data_taken) begin
+        count_q <= count_q + 2'd1;
+        hit_valid_q <= (count_q == 2'd3);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (valid && !decoded_k && !character_error) begin
+    if (data_taken) begin
       hit_q <= {hit_q[23:0], decoded_byte};
     end
   end

@@ -49,11 +49,12 @@ module elc_lane #(
   logic        receive_clk;
 
   logic        rx_write_request;
+  logic        rx_write_start;
   logic [9:0]  rx_write_data;
   logic        rx_aligned;
 
   logic        buffer_valid;
-  logic [9:0]  buffer_data;
+  logic [10:0] buffer_data;
 
   logic [7:0]  decoded_byte;
   logic        decoded_k;
@@ -123,6 +124,7 @@ module elc_lane #(
     .rst_n         (rx_rst_n),
     .rxdata        (rxdata),
     .write_request (rx_write_request),
+    .write_start   (rx_write_start),
     .write_data    (rx_write_data),
     .aligned       (rx_aligned)
   );
@@ -132,7 +134,7 @@ module elc_lane #(
     .write_clk     (rx_clk),
     .write_rst_n   (rx_rst_n),
     .write_request (rx_write_request),
-    .write_data    (rx_write_data),
+    .write_data    ({rx_write_start, rx_write_data}),
     .read_clk      (receive_clk),
     .read_rst_n    (receive_rst_n),
     .read_valid    (buffer_valid),
@@ -144,7 +146,8 @@ module elc_lane #(
     .clk             (receive_clk),
     .rst_n           (receive_rst_n),
     .valid           (buffer_valid),
-    .data            (buffer_data),
+    .start           (buffer_data[10]),
+    .data            (buffer_data[9:0]),
     .decoded_byte    (decoded_byte),
     .decoded_k       (decoded_k),
     .character_error (character_error),

@@ -5,6 +5,7 @@ module elc_lane_rx (
   input  logic [9:0] rxdata,
 
   output logic       write_request,
+  output logic       write_start,
   output logic [9:0] write_data,
   output logic       aligned
 );
@@ -25,6 +26,7 @@ module elc_lane_rx (
   logic         comma_found;
   logic [3:0]   comma_offset;
   logic         comma_at_offset;
+  logic         locking;
   align_state_t state_q;
   logic [3:0]   offset_q;
 
@@ -92,7 +94,11 @@ module elc_lane_rx (
   assign aligned = (state_q == Locked);
 
   // Shift the character at the locked offset into the buffer
-  assign write_request = aligned;
+  // The locking comma is written too, marked, so the decoder takes the
+  // link's running disparity and the assembly its framing from it.
+  assign locking = (state_q == Check) && comma_at_offset;
+  assign write_request = aligned || locking;
+  assign write_start = locking;
   assign write_data = 10'(window >> offset_q);
 
 endmodule
