@@ -14,6 +14,8 @@ module elc_sram_512x32 (
 
   logic        write_select_n;
   logic        read_select_n;
+  logic        write_selected_q;
+  logic        read_selected_q;
   logic        write_clock_enable;
   logic        read_clock_enable;
   logic        write_clk;
@@ -25,11 +27,29 @@ module elc_sram_512x32 (
   assign write_select_n = ~(write_enable & ~scan_mode);
   assign read_select_n = ~(read_enable & ~scan_mode);
 
-  // Gate each port's clock on its select
-  // The gates also open while the core reset is asserted, as the lane gates
-  // do, so a four-state start can't leave a gate's latch unknown in reset.
-  assign write_clock_enable = ~write_select_n | ~rst_n;
-  assign read_clock_enable = ~read_select_n | ~rst_n;
+  // Remember which ports were selected at the last edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_selected_q <= 1'b0;
+      read_selected_q <= 1'b0;
+    end else begin
+      // Check that the edge after an access reaches the macro
+      assert (!write_selected_q || write_clock_enable);
+      assert (!read_selected_q || read_clock_enable);
+
+      write_selected_q <= ~write_select_n;
+      read_selected_q <= ~read_select_n;
+    end
+  end
+
+  // Gate each port's clock on its select of this cycle or the one before
+  // The macro drives its word line from the select registered at the last
+  // edge, so each access is followed by one deselecting edge before the
+  // clock stops. The gates also open while the core reset is asserted, as
+  // the lane gates do, so a four-state start can't leave a gate's latch
+  // unknown in reset.
+  assign write_clock_enable = ~write_select_n | write_selected_q | ~rst_n;
+  assign read_clock_enable = ~read_select_n | read_selected_q | ~rst_n;
 
   elc_clock_gate u_write_clock_gate (
     .clk       (clk),
