@@ -42,12 +42,8 @@ puts [format "floorplan: %.0f um2 of cells, %d SRAMs of %.0f um2, %d macro rows"
   $cell_area $sram_count $macro_area $macro_rows]
 
 # Lay out the outline
-set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
-set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_width [expr {$core_x1 + $core_x0}]
-set die_height [expr {$core_y1 + $core_y0}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]

@@ -58,12 +58,18 @@ set scan_max_chains 8
 set scan_clock_mixing clock_mix
 
 # Floorplan
-# The core was sized at RTL freeze for 45% utilization with the west-east
-# side 1.6 times the north-south side, and stays fixed from then on.
-set core_width 2816.12
-set core_height 1759.84
+# The die was sized at RTL freeze for 45% starting utilization, with its
+# west-east side 1.6 times its north-south side and its area under the
+# 5,053,260 um2 goal. The core takes the most whole sites and rows that
+# leave at least 10 um to the die edge on every side.
+set die_width 2843.2
+set die_height 1777.0
 set aspect_ratio 1.6
 set core_margin 10.0
+set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_width [expr {floor(($die_width - 2 * $core_x0) / $site_width) * $site_width}]
+set core_height [expr {floor(($die_height - 2 * $core_y0) / $row_height) * $row_height}]
 set utilization_range {0.42 0.50}
 set sram_width 683.1
 set sram_height 416.54

@@ -12,6 +12,7 @@
 # 3,976 um2 against the 673 um2 that the smaller buffers save (release 1.3
 # trial).
 set sram_input_buffer sky130_fd_sc_hd__buf_4
+regexp {_([0-9]+)$} $sram_input_buffer -> sram_input_strength
 set sram_input_offset 8.0
 set sram_input_step 5.44
 set sram_input_reach 40.0
@@ -39,7 +40,7 @@ proc in_hard_blockage {x0 y0 x1 y1} {
 # the pin and is left alone, and so is a tie cell. Every other input gets a
 # buffer of its own, held against repair so that the pin keeps its short net.
 proc drive_sram_inputs {} {
-  global sram_input_buffer sram_corner_buffer sram_input_offset sram_input_step sram_input_reach tie_cell
+  global sram_input_buffer sram_input_strength sram_corner_buffer sram_input_offset sram_input_step sram_input_reach tie_cell
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set buffer_cell [lindex [get_lib_cells */$sram_input_buffer] 0]
@@ -76,7 +77,7 @@ proc drive_sram_inputs {} {
       # it 0.478 ns at ss (release candidate D).
       set span [$net getTermBBox]
       if {[$net getBTerms] eq "" && [$span dx] + [$span dy] <= $sram_input_reach * $dbu
-          && $driver ne "" && [regexp {__(clk)?buf_([0-9]+)$} [$driver getName] -> - strength] && $strength >= 2} {
+          && $driver ne "" && [regexp {__(clk)?buf_([0-9]+)$} [$driver getName] -> - strength] && $strength >= $sram_input_strength} {
         incr beside
         continue
       }

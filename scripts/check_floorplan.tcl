@@ -46,12 +46,21 @@ if {$utilization < $low || $utilization > $high} {
 }
 
 # Check the outline
+# The die is the outline of the LEF and the GDS, so its sides carry the
+# ratio, to within one manufacturing grid step on the west-east side.
+set die_box [$block getDieArea]
+set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
+if {abs([um [$die_box dx]] - $die_width) > 0.0005 || abs([um [$die_box dy]] - $die_height) > 0.0005} {
+  fail [format "die is %.3f x %.3f um, expected %.3f x %.3f um" [um [$die_box dx]] [um [$die_box dy]] $die_width $die_height]
+}
+if {abs([um [$die_box dx]] - $aspect_ratio * [um [$die_box dy]]) > $grid} {
+  fail [format "die aspect ratio %.5f, expected %.2f" [expr {double([$die_box dx]) / [$die_box dy]}] $aspect_ratio]
+} else {
+  puts [format "check_floorplan: die %.3f x %.3f um, aspect ratio %.5f, %.0f um2" [um [$die_box dx]] [um [$die_box dy]] \
+    [expr {double([$die_box dx]) / [$die_box dy]}] [expr {[um [$die_box dx]] * [um [$die_box dy]]}]]
+}
 if {abs([um [$core dx]] - $core_width) > 0.005 || abs([um [$core dy]] - $core_height) > 0.005} {
   fail [format "core is %.2f x %.2f um, expected %.2f x %.2f um" [um [$core dx]] [um [$core dy]] $core_width $core_height]
-}
-set ratio [expr {double([$core dx]) / [$core dy]}]
-if {abs($ratio - $aspect_ratio) > 0.01} {
-  fail [format "core aspect ratio %.3f, expected %.2f" $ratio $aspect_ratio]
 }
 
 # Check the macro rows

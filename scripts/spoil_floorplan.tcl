@@ -3,6 +3,13 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 puts "spoil_floorplan: reading $::env(CHECK_DB)"
 
+# Move the north die edge out, off the ratio
+set die [$block getDieArea]
+set spoiled_die [odb::Rect]
+$spoiled_die init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 4600}]
+$block setDieArea $spoiled_die
+puts "spoil_floorplan: moved the north die edge out by 4.6 um"
+
 # Mirror one SRAM
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [string match {g_sram?\[1?\]*} [$inst getName]]} {
