@@ -159,7 +159,8 @@ Clocks
      - ``shift``
 
 Every ``rxclk`` is asynchronous to ``clk_core`` and to every other
-``rxclk``. The block crosses between them itself, so you need no timing
+``rxclk``. A lane clock can run faster than 15.593 ns, as long as its
+period stays longer than that of ``clk_core``. The block crosses between them itself, so you need no timing
 between these clocks at the top. ``scan_clk`` replaces all 13 functional
 clocks in shift mode and runs alone. The insertion delay of each clock,
 from its pin to the block's registers, is in the table of figures, and

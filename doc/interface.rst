@@ -29,7 +29,9 @@ Ports
      - LANES
      - in
      - 
-     - recovered lane clocks, 15.593 ns
+     - recovered lane clocks, 15.593 ns. A lane clock can run faster than
+       15.593 ns, as long as its period stays longer than that of
+       ``clk_core``.
    * - east
      - ``up_data``
      - 64
@@ -232,7 +234,8 @@ while it is disabled.
      - 0
      - ``(c - x) mod 4096`` of the last hit that reached the writer, also
        while the lane is disabled, with ``c`` its corrected crossing and
-       ``x`` the counter
+       ``x`` the counter. Changes at the edge that ends the writer stage
+       (``C1 + 5``).
    * - 
      - 
      - 15

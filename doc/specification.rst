@@ -234,7 +234,7 @@ one character per cycle, so the ring holds at most 36 hits, 36 headers and 36
 unused words that are not released, 108 words of 256. A write therefore never lands on a
 packet that the merger is still reading, which the merger takes at most 64
 crossings before its release pointer. The limits of rules 5 and 6 cannot be
-reached at the specified ``rxclk`` rate, at which a lane gives at most 26
+reached at the specified ``rxclk`` rate, at which a lane gives at most 27
 hits for one crossing and 29 waiting packets. They keep the hit count and
 the queue from overflowing when a lane clock runs faster.
 
@@ -261,7 +261,9 @@ Each writer keeps a queue of 32 hit counts, one for each closed packet that
 the merger has not taken, in crossing order. It also keeps two maps of 73
 bits that move with the crossing counter. In a cycle with counter ``x``, bit
 ``j`` of each map stands for crossing ``x - 64 + j``, so bit 0 is the
-crossing that closes in the first cycle of ``x``. The packet map marks the
+crossing that closes in the first cycle of ``x``. Bit 0 is cleared at the
+end of the first cycle of ``x``, once its crossing has closed. The packet
+map marks the
 crossings of closed packets in the queue, and the flag map marks crossings
 in which the lane dropped a hit. When the counter steps, both maps move
 down by one bit.
@@ -531,7 +533,9 @@ Clocks, resets and modes
    * - ``rxclk_0`` to ``rxclk_15``
      - ``rxclk[0]`` to ``rxclk[15]``
      - 15.593 ns
-     - PHY, one per lane, asynchronous to every other clock
+     - PHY, one per lane, asynchronous to every other clock. A lane clock
+       can run faster than 15.593 ns, as long as its period stays longer
+       than that of ``clk_core``.
    * - ``scan_clk``
      - ``scan_clk``
      - 40 ns
@@ -541,8 +545,9 @@ Each functional clock enters through ``elc_clock_mux``, which selects
 ``scan_clk`` when ``scan_mode`` is 1. The clock gates are ``elc_clock_gate``,
 built on ``sky130_fd_sc_hd__sdlclkp`` with the test enable on ``scan_en``, so
 every gate is open in shift and every gated flip-flop stays in its scan
-chain. Each gate's enable is the load condition of the same cycle, and each
-is open while the reset of what it clocks is asserted.
+chain. Each lane gate's enable is the load condition of the same cycle, each
+SRAM port gate's that of this cycle or the one before, and each gate is open
+while the reset of what it clocks is asserted.
 
 .. list-table:: Clock gates
    :header-rows: 1

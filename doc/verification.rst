@@ -244,7 +244,9 @@ them together take less than 40 seconds in Verilator.
        counters of every lane read
 
 The workload run prints ``FIGURE uplink_gbps``,
-``FIGURE header_latency_max`` and ``FIGURE write_latency_max``. Every run
+``FIGURE header_latency_max`` and ``FIGURE write_latency_max``. The uplink
+figure counts 64 bits for each header and data word and 32 for a padded
+word, from the first close to the end of the run. Every run
 prints one line for each event header with its crossing, close cycle and
 latency, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
