@@ -634,7 +634,7 @@ starts low.
    * - Gray read pointer, 4 bits (each lane)
      - clk_core to rxclk
      - two-flop synchronizer, 10 ns maximum delay, 1.5 ns bit spread
-   * - buffer entries, 8 x 10 bits (each lane)
+   * - buffer entries, 8 x 11 bits (each lane)
      - rxclk to clk_core
      - qualified by the synchronized write pointer
    * - lane enable (each lane)

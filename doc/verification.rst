@@ -223,9 +223,10 @@ them together take less than 40 seconds in Verilator.
        limits
    * - ``lane_reset``
      - a disabled lane configured and enabled, disable in mid-traffic, a
-       stopped ``rxclk``, re-enable after a disable closed a packet, and
-       every lane disabled and enabled once more after the traffic, with its
-       status and alignment losses read afterwards
+       stopped ``rxclk``, re-enable after a disable closed a packet, every
+       lane disabled and enabled again on an idle link, and every lane
+       enabled once more while its link sends pairs of hits with one K28.5
+       between pairs, with status and counters read after each enable
    * - ``reset``
      - ``rst_n`` pulses of 50 ns across a Gray pointer transfer, with lane
        enables, and an access right after
@@ -233,7 +234,8 @@ them together take less than 40 seconds in Verilator.
      - every register, reset values, counters and the colliding requests
    * - ``errors``
      - code and disparity errors, every wrong D.x.7 form, K characters in a
-       hit and alignment loss on every lane
+       hit and alignment loss on every lane, then on every lane an error
+       amid back-to-back hits and a bit slip while pairs of hits stream
    * - ``counter_align``
      - front ends at crossing 2000, ``LANE_SKEW`` and ``XING_ADJ``
    * - ``maps``
@@ -249,6 +251,37 @@ figure counts 64 bits for each header and data word and 32 for a padded
 word, from the first close to the end of the run. Every run
 prints one line for each event header with its crossing, close cycle and
 latency, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+Locks and link errors
+---------------------
+
+The last parts of ``lane_reset`` and ``errors`` check how a lane frames its
+hits after a lock and after a link error (specification, 8b/10b decoder and
+hit assembly).
+
+Each lane's disparity error counter is cleared while the lane is disabled.
+After the idle enable in ``lane_reset``, every lane must read 0 disparity
+errors, and the locking commas of the twelve lanes include both forms of
+K28.5. In the enable while hits stream, the first hit after the lock starts
+at positive running disparity on even lanes and at negative running
+disparity on odd lanes. Both hits of that pair must be written, and no lane
+may count a code or disparity error.
+
+In ``errors``, each lane sends seven back-to-back hits with one K28.5
+before the sixth, and the third hit carries one erroneous character in
+place of a byte. Lanes 0 to 5, and again lanes 6 to 11, carry a code error
+in the first, second and fourth byte, then a disparity error in the same
+three bytes. The third to fifth hits must be lost and the other four
+written. Each lane then sends twelve pairs of hits with one K28.5 between
+pairs and changes its bit offset in the fourth pair, at character
+``l mod 9`` of that pair (character 8 is the K28.5). Every hit after the
+comma that relocks the lane must be written.
+
+The generator refuses either case unless the model gives these outcomes
+and no lane delivers a hit that it was not sent. The characters between a
+bit slip and the loss of alignment are garbled and can make up a hit, whose
+crossing can then drop the hits after the relock as older than its packet.
+Where that happens, the generator moves the slip to another bit offset.
 
 Scan capture
 ------------
@@ -273,10 +306,10 @@ states for every lane ``l``.
      - 0
 
 A lane whose clock mux ignored ``scan_mode`` would see no clock edge at all
-and read 0 for its status and code errors. Each lane's disparity error
-counter is cleared before the invalid characters, because the lane can count
-one at its first comma, depending on that comma's form when the lane leaves
-reset. The invalid character is ``0101011111``, which leaves the running
+and read 0 for its status and code errors. The disparity error counters
+are not cleared after the enables, because a lane counts no disparity error
+at its locking comma in either form, and the lanes of this case lock on
+both. The invalid character is ``0101011111``, which leaves the running
 disparity positive both by its sub-blocks and by its count of ones, so the
 encoder and the decoder stay in step. The case sends no hit, because the
 specification gives the memories' behaviour in shift mode only. The uplink

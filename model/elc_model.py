@@ -143,14 +143,16 @@ def sub_block_disparity(code, disparity):
     return disparity
 
 
-def decode(code, disparity):
+def decode(code, disparity, start=False):
     """Return (byte, control, error, disparity after), error None, 'code' or 'disparity'."""
     after = sub_block_disparity(code, disparity)
     entry = DECODE.get(code)
     if entry is None:
         return None, 0, "code", after
     byte, control, starts = entry
-    if disparity in starts:
+
+    # judge a character with the start mark at either running disparity
+    if start or disparity in starts:
         return byte, control, None, after
     return byte, control, "disparity", after
 
@@ -379,7 +381,7 @@ class RxLane:
         self.times = times
         self.raw = raw
         self.next_edge = 0
-        self.buffer = [(0, 0)] * 8
+        self.buffer = [(0, 0, 0)] * 8
         self.reset()
 
     def reset(self):
@@ -396,8 +398,8 @@ class RxLane:
 
 class CoreLane:
     __slots__ = ("sync1", "sync2", "write_sync1", "write_sync2", "aligned1", "aligned2",
-                 "read_pointer", "read_valid", "read_code", "read_time", "disparity", "count",
-                 "partial", "assembled", "corrected")
+                 "read_pointer", "read_valid", "read_code", "read_start", "read_time", "disparity",
+                 "framed", "count", "partial", "assembled", "corrected")
 
     def __init__(self):
         self.reset()
@@ -416,8 +418,10 @@ class CoreLane:
         self.read_pointer = 0
         self.read_valid = False
         self.read_code = 0
+        self.read_start = 0
         self.read_time = 0
         self.disparity = 0
+        self.framed = False
         self.count = 0
         self.partial = 0
         self.assembled = None
@@ -546,6 +550,7 @@ class Result:
         self.cycles = 0
         self.ambiguities = []
         self.adjusts = []
+        self.locks = []
 
 
 class Model:
@@ -632,12 +637,7 @@ class Model:
                 previous = rx.previous
                 state = rx.state
                 if state == LOCKED:
-                    character = (((previous << 10) | current) >> rx.offset) & 0x3FF
-                    unread = (rx.write_pointer - self.core[lane].read_pointer) & 15
-                    if unread >= 6:
-                        raise ModelError("lane %d elastic buffer nearly full" % lane)
-                    rx.buffer[rx.write_pointer & 7] = (character, rx.current_time)
-                    rx.write_pointer = (rx.write_pointer + 1) & 15
+                    self.write_buffer(lane, rx, (((previous << 10) | current) >> rx.offset) & 0x3FF, 0)
                 commas = COMMA_CURRENT[current] & COMMA_PREVIOUS[previous]
                 if commas:
                     lowest = LOWEST_OFFSET[(commas | (commas >> 10)) & 0x3FF]
@@ -646,6 +646,9 @@ class Model:
                         rx.state = CHECK
                     elif state == CHECK:
                         if lowest == rx.candidate:
+                            comma = (((previous << 10) | current) >> lowest) & 0x3FF
+                            self.write_buffer(lane, rx, comma, 1)
+                            self.result.locks.append((lane, rx.current_time, comma))
                             rx.state = LOCKED
                             rx.offset = lowest
                         else:
@@ -658,6 +661,13 @@ class Model:
                 rx.current_time = times[edge]
             edge += 1
         rx.next_edge = edge
+
+    def write_buffer(self, lane, rx, character, start):
+        unread = (rx.write_pointer - self.core[lane].read_pointer) & 15
+        if unread >= 6:
+            raise ModelError("lane %d elastic buffer nearly full" % lane)
+        rx.buffer[rx.write_pointer & 7] = (character, start, rx.current_time)
+        rx.write_pointer = (rx.write_pointer + 1) & 15
 
     def reset_lane(self, lane):
         self.core[lane].lane_reset()
@@ -834,15 +844,16 @@ class Model:
         # decode and assembly
         core.assembled = None
         if core.read_valid:
-            byte, control, error, core.disparity = decode(core.read_code, core.disparity)
+            byte, control, error, core.disparity = decode(core.read_code, core.disparity, core.read_start)
             if error or control:
+                core.framed = not error
                 core.count = 0
                 core.partial = 0
                 if error == "code":
                     self.count_event(cycle + 1, lane, "code_errors", True)
                 elif error == "disparity":
                     self.count_event(cycle + 1, lane, "disparity_errors", True)
-            else:
+            elif core.framed:
                 core.partial = ((core.partial << 8) | byte) & 0xFFFFFFFF
                 core.count += 1
                 if core.count == 4:
@@ -852,7 +863,7 @@ class Model:
 
         # buffer read
         if core.write_sync2 != core.read_pointer:
-            core.read_code, core.read_time = rx.buffer[core.read_pointer & 7]
+            core.read_code, core.read_start, core.read_time = rx.buffer[core.read_pointer & 7]
             core.read_pointer = (core.read_pointer + 1) & 15
             core.read_valid = True
         else:

@@ -284,6 +284,53 @@ def traffic_start(case, lane, cycle):
     return case.lane_edge(lane, case.cycle_time(cycle + 4)) + 16
 
 
+def hit_pairs(case, lane, edge, until, behind, amplitude_low=0):
+    """Pairs of back-to-back hits with one comma between pairs, up to writer cycle until."""
+    edges = []
+    while case.writer_cycle(lane, edge + 4) < until:
+        for first in (edge, edge + 4):
+            case.hit(lane, first, case.writer_cycle(lane, first) // 2 - behind, amplitude_low)
+            edges.append(first)
+        edge += 9
+    return edges
+
+
+def locks_after(case, result, lane, when):
+    """Lane edges and commas of the locks of a lane after a time."""
+    times = case.lane_times(lane)
+    return [(bisect.bisect_left(times, at), comma) for index, at, comma in result.locks
+            if index == lane and at > when]
+
+
+def hit_command(case, lane, edge):
+    for command in case.commands:
+        if command.kind == model.KIND_HIT and command.lane == lane and command.time == edge:
+            return command
+    raise SystemExit("%s: lane %d has no hit at edge %d" % (case.name, lane, edge))
+
+
+def hit_disparity(word, disparity):
+    """Encoder disparity after a hit word sent from disparity."""
+    for control, byte in hit_bytes(word):
+        disparity = model.encode(byte, control, disparity)[1]
+    return disparity
+
+
+def steer_disparity(case, lane, edge, wanted, amplitude_low=0):
+    """Redraw channel and amplitude of the hit at edge until the encoder leaves it at wanted."""
+    command = hit_command(case, lane, edge)
+    before = case.disparity(lane, edge)
+    while hit_disparity(command.payload, before) != wanted:
+        channel, amplitude = case.unique(amplitude_low)
+        command.payload = model.hit_word(command.payload >> 20, channel, amplitude)
+
+
+def delivered(case, result, lane):
+    """Words of the accepted hits of a lane as the front end sent them."""
+    offset = case.offsets[lane] << 20
+    return {(hit[1] - offset) & 0xFFFFFFFF for hit in result.hits if hit[0] == lane and hit[6] == "accepted"}
+
+
 # 1. sustained workload
 def case_workload():
     case = Case("workload", 101)
@@ -538,14 +585,69 @@ def case_lane_reset():
             case.read(8 * lane + field, case.cycle_time(cycles - 150))
 
     # disable and enable every aligned lane after the traffic, which counts
-    # no alignment loss
+    # no alignment loss and no disparity error
+    idle = case.after_register()
     for lane in range(LANES):
         case.configure(lane, 0, case.offsets[lane])
+        case.write(8 * lane + LANE_DISPARITY_ERRORS, 0)
         case.configure(lane, 1, case.offsets[lane])
     realigned = case.after_register(40 * CORE_PERIOD)
     for lane in range(LANES):
         case.read(8 * lane + LANE_STATUS, realigned)
         case.read(8 * lane + LANE_ALIGN_LOSSES)
+        case.read(8 * lane + LANE_DISPARITY_ERRORS, stated=0)
+
+    # disable every lane again and enable it while its link sends hit pairs
+    for lane in range(LANES):
+        case.configure(lane, 0, case.offsets[lane])
+        case.write(8 * lane + LANE_DISPARITY_ERRORS, 0)
+    begin = case.edge_after(case.after_register()) - case.release + 10
+    enabled = []
+    for lane in range(LANES):
+        at = case.cycle_time(begin + 40) if lane == 0 else 0
+        enabled.append(case.configure(lane, 1, case.offsets[lane], at=at))
+    streams = {}
+    low = {3: 0x123}
+    for lane in range(LANES):
+        edge = case.lane_edge_for_cycle(lane, begin)
+        streams[lane] = hit_pairs(case, lane, edge, enabled[lane] + 150, 12, low.get(lane, 0))
+    streamed = max(enabled) + 170
+
+    # make the first hit after the lock start at positive disparity on even
+    # lanes and at negative disparity on odd lanes
+    trial = case.trial(streamed)
+    first_hits = {}
+    for lane in range(LANES):
+        locks = locks_after(case, trial, lane, case.cycle_time(enabled[lane]))
+        if len(locks) != 1 or locks[0][0] - 4 not in streams[lane] or locks[0][0] + 1 not in streams[lane]:
+            raise SystemExit("lane_reset: lane %d does not lock once inside its hit pairs" % lane)
+        locked = locks[0][0]
+        steer_disparity(case, lane, locked - 4, lane % 2, low.get(lane, 0))
+        first_hits[lane] = locked + 1
+
+    # check the idle locks and the first hits after the streaming locks
+    trial = case.trial(streamed)
+    forms = set()
+    for lane in range(LANES):
+        forms |= {comma for edge, comma in locks_after(case, trial, lane, idle)[:1]}
+        edge = first_hits[lane]
+        if case.disparity(lane, edge) != 1 - lane % 2:
+            raise SystemExit("lane_reset: lane %d sends its first hit after the lock at the wrong disparity" % lane)
+        words = {hit_command(case, lane, first).payload for first in (edge, edge + 4)}
+        if not words <= delivered(case, trial, lane):
+            raise SystemExit("lane_reset: lane %d loses a hit after its lock" % lane)
+        sent = {c.payload for c in case.commands if c.kind == model.KIND_HIT and c.lane == lane}
+        if delivered(case, trial, lane) - sent:
+            raise SystemExit("lane_reset: lane %d delivers a hit that was never sent" % lane)
+    if forms != {model.COMMA_NEGATIVE, model.COMMA_POSITIVE}:
+        raise SystemExit("lane_reset: the idle locks do not write both forms of K28.5")
+
+    at = case.cycle_time(streamed)
+    for lane in range(LANES):
+        case.read(8 * lane + LANE_STATUS, at, stated=1)
+        case.read(8 * lane + LANE_CODE_ERRORS, stated=0)
+        case.read(8 * lane + LANE_DISPARITY_ERRORS, stated=0)
+        case.read(8 * lane + LANE_DROPS)
     return case, case.edge_after(case.register_finish) - case.release + 60
 
 
@@ -765,6 +867,43 @@ ERROR_KINDS = ["invalid 0", "invalid 1", "invalid 2", "invalid 3", "disparity", 
                "comma", "control", "offset", "offset"]
 ERROR_KINDS += ["seventh %d" % index for index in range(len(SEVENTH_FORMS))]
 
+# errors amid back-to-back hits as (kind, byte of the hit)
+BURST_ERRORS = [(kind, byte) for kind in ("code", "disparity") for byte in (0, 1, 3)]
+COMMA = (1, model.K28_5)
+
+
+def error_burst(case, lane, edge, kind, position):
+    """Seven back-to-back hits, the third with an error in one byte and a comma before the sixth."""
+    kept = []
+    lost = []
+    for index in range(7):
+        first = edge + 4 * index + (1 if index >= 5 else 0)
+        crossing = case.writer_cycle(lane, first) // 2 - 15
+        if index != 2:
+            word = case.hit(lane, first, crossing)
+            (lost if index in (3, 4) else kept).append(word)
+            continue
+        channel, amplitude = case.unique()
+        characters = hit_bytes(model.hit_word(crossing, channel, amplitude))
+        disparity = case.disparity(lane, first)
+        for control, byte in characters[:position]:
+            disparity = model.encode(byte, control, disparity)[1]
+        error = INVALID_CODE if kind == "code" else wrong_disparity_byte(case, disparity)
+        characters[position] = ("raw", error, True)
+        case.characters(lane, first, characters)
+    return kept, lost, edge + 29
+
+
+def slip_pairs(case, lane, edge, slip, offset):
+    """Twelve hit pairs with a bit offset change at edge slip."""
+    edges = []
+    for pair in range(12):
+        for first in (edge + 9 * pair, edge + 9 * pair + 4):
+            case.hit(lane, first, case.writer_cycle(lane, first) // 2 - 15)
+            edges.append(first)
+    case.bit_offset(lane, slip, offset)
+    return edges, case.commands[-1]
+
 
 # 9. code errors and alignment
 def case_errors():
@@ -772,6 +911,11 @@ def case_errors():
     enabled = enable_all(case)
     start = enabled[-1] + 40
     cycles = start + 1400
+    phases = {}
+    pairs = {}
+    bursts = {}
+    character_words = {lane: set() for lane in range(LANES)}
+    last = 0
     for lane in range(LANES):
         edge = case.lane_edge_for_cycle(lane, start)
         end = case.lane_edge(lane, case.cycle_time(cycles - 150))
@@ -792,16 +936,17 @@ def case_errors():
             cycle = case.writer_cycle(lane, edge + 3)
             channel, amplitude = case.unique()
             word = model.hit_word(cycle // 2 - 15, channel, amplitude)
+            character_words[lane].add(word)
             prefix = [data_byte(case), data_byte(case)]
             if kind.startswith("invalid"):
-                # invalid code group inside a hit, balanced or not
+                # invalid code group inside a hit, balanced or not, then a comma and a hit
                 error = [0b0000011111, 0b0101011111, 0b1111100000, 0b1010100000][int(kind[-1])]
-                case.characters(lane, edge, prefix + [("raw", error, True)] + hit_bytes(word))
+                case.characters(lane, edge, prefix + [("raw", error, True), COMMA] + hit_bytes(word))
             elif kind == "disparity":
-                # data code group of the other running disparity inside a hit
+                # data code group of the other running disparity inside a hit, then a comma and a hit
                 disparity = case.characters(lane, edge, prefix)
                 wrong = wrong_disparity_byte(case, disparity)
-                case.characters(lane, edge + 2, [("raw", wrong, True)] + hit_bytes(word))
+                case.characters(lane, edge + 2, [("raw", wrong, True), COMMA] + hit_bytes(word))
             elif kind == "comma":
                 # comma of the other running disparity between hits
                 disparity = case.disparity(lane, edge)
@@ -831,19 +976,57 @@ def case_errors():
                         break
                     prefix = [data_byte(case), data_byte(case)]
 
-                # Send a comma ahead of the hit when its first byte (the crossing) would
-                # form a false comma with the D.x.7 character.
-                characters = prefix + [("raw", wrong, True)]
-                if false_comma([wrong, model.encode(word >> 24, 0, after)[0]]):
-                    characters.append((1, model.K28_5))
-                    if false_comma([wrong, model.encode(model.K28_5, 1, after)[0]]):
-                        raise SystemExit("errors: D.x.7 of lane %d makes a false comma" % lane)
-                case.characters(lane, edge, characters + hit_bytes(word))
-    at = case.cycle_time(cycles - 120)
+                if false_comma([wrong, model.encode(model.K28_5, 1, after)[0]]):
+                    raise SystemExit("errors: D.x.7 of lane %d makes a false comma" % lane)
+                case.characters(lane, edge, prefix + [("raw", wrong, True), COMMA] + hit_bytes(word))
+
+        # error amid back-to-back hits, then a bit slip among hit pairs
+        kind, position = BURST_ERRORS[lane % len(BURST_ERRORS)]
+        phases[lane] = end + 5
+        kept, lost, edge = error_burst(case, lane, end + 6, kind, position)
+        slip = edge + 10 + 27 + lane % 9
+        offset = (bit_offset + 1 + case.random.randrange(9)) % 10
+        pairs[lane], command = slip_pairs(case, lane, edge + 10, slip, offset)
+        bursts[lane] = (kept, lost, slip, command, bit_offset)
+        last = max(last, case.writer_cycle(lane, pairs[lane][-1]))
+
+    # check the hits around each error burst
+    trial = case.trial(last + 20)
+    for lane in range(LANES):
+        kept, lost = bursts[lane][:2]
+        characters = model.lane_stream(lane, case.commands, pairs[lane][-1] + 4)[0]
+        if false_comma(characters[phases[lane]:]):
+            raise SystemExit("errors: lane %d sends a comma off the character boundary" % lane)
+        words = delivered(case, trial, lane)
+        if not set(kept) <= words or set(lost) & words:
+            raise SystemExit("errors: lane %d keeps the wrong hits around its error burst" % lane)
+
+    # Garbled characters between a slip and the loss of alignment can make up
+    # a hit, whose crossing can then drop the hits after the relock as older.
+    # Move such a slip to another offset until every hit after it is delivered.
+    for _ in range(20):
+        moved = False
+        for lane in range(LANES):
+            slip, command, before = bursts[lane][2:]
+            words = delivered(case, trial, lane)
+            locks = locks_after(case, trial, lane, case.lane_time(lane, slip))
+            after = [hit_command(case, lane, first).payload for first in pairs[lane]
+                     if locks and first > locks[0][0]]
+            sent = {c.payload for c in case.commands if c.kind == model.KIND_HIT and c.lane == lane}
+            if len(locks) != 1 or len(after) < 4 or not set(after) <= words or words - sent - character_words[lane]:
+                command.payload = (before + 1 + case.random.randrange(9)) % 10
+                moved = True
+        if not moved:
+            break
+        trial = case.trial(last + 20)
+    else:
+        raise SystemExit("errors: no bit slip offset keeps the hits after the relock")
+
+    at = case.cycle_time(last + 20)
     for lane in range(LANES):
         for field in (LANE_STATUS, LANE_CODE_ERRORS, LANE_DISPARITY_ERRORS, LANE_ALIGN_LOSSES, LANE_DROPS):
             case.read(8 * lane + field, at)
-    return case, cycles + 8 * 5 * LANES
+    return case, case.edge_after(case.register_finish) - case.release + 60
 
 
 # 10. crossing counter alignment
@@ -968,18 +1151,12 @@ def case_maps():
 # 12. scan capture
 def case_scan_capture():
     case = Case("scan_capture", 1212, scan=True)
-    enable_all(case)
-
-    # clear the disparity error that a lane can count at its first comma,
-    # since it depends on the comma's form when the lane leaves reset
-    cleared = 0
-    for lane in range(LANES):
-        cleared = case.write(8 * lane + LANE_DISPARITY_ERRORS, 0)
+    enabled = enable_all(case)
 
     # send lane l exactly l + 1 invalid characters between commas
     last = 0
     for lane in range(LANES):
-        edge = traffic_start(case, lane, cleared)
+        edge = traffic_start(case, lane, enabled[-1])
         for index in range(lane + 1):
             case.character(lane, edge + 4 * index, INVALID_CODE)
         last = max(last, case.writer_cycle(lane, edge + 4 * lane))

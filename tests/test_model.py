@@ -54,6 +54,15 @@ check(model.decode(0b1010100000, 1)[3] == 0, "101010 0000 leaves it negative")
 check(model.decode(0b0001110011, 0)[3] == 1, "000111 0011 sets positive")
 check(model.decode(0b1110001100, 1)[3] == 0, "111000 1100 sets negative")
 
+# locking comma judged at either disparity, leaving the link's own
+print("test_model: start mark")
+for comma, after in ((model.COMMA_NEGATIVE, 1), (model.COMMA_POSITIVE, 0)):
+    for disparity in (0, 1):
+        check(model.decode(comma, disparity, True) == (model.K28_5, 1, None, after),
+              "K28.5 %03x with start mark at %d" % (comma, disparity))
+check(model.decode(model.COMMA_POSITIVE, 0)[2] == "disparity", "K28.5+ without start mark at negative disparity")
+check(model.decode(0b0000011111, 1, True)[2] == "code", "invalid code group with start mark")
+
 # CRC-16/CCITT-FALSE check value
 print("test_model: CRC-16")
 check(model.crc16(b"123456789") == 0x29B1, "CRC-16 of 123456789 is %04x" % model.crc16(b"123456789"))
