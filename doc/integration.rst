@@ -64,7 +64,7 @@ Each SPEF is extracted with the kit's OpenRCX rules of the same corner
 Outline and pins
 ----------------
 
-The outline is 2,836.36 um (west to east) by 1,781.60 um, with the origin
+The outline is 2,843.2 um (west to east) by 1,777.0 um, with the origin
 at the south-west corner. The views are drawn in R0. Keep that orientation,
 or one that keeps every edge facing its neighbour, because the lane pins
 must face the PHY and the uplink pins the serializer.

@@ -117,17 +117,23 @@ The alignment state machine has three states.
      - candidate := that offset, go to CHECK (alignment is lost)
 
 A comma is a candidate equal to either form of K28.5. When commas are found
-at several offsets in one cycle, the lowest offset counts. The character at
-the locked offset is written into the elastic buffer at the next rising
-edge of ``rxclk`` in every cycle that begins in LOCKED, and in the cycle in
-which a comma at the candidate offset takes CHECK to LOCKED. That locking
-comma is written with a start mark, so the core side learns the link's
-running disparity and framing from it at every lock. Nothing else is
+at several offsets in one cycle, the lowest offset counts. In every cycle
+that begins in LOCKED, the character at the locked offset is written into
+the elastic buffer at the next rising edge of ``rxclk``. In the cycle in
+which a comma at the candidate offset takes CHECK to LOCKED, that comma is
+written in the same way, with a start mark, so the core side learns the
+link's running disparity and framing from it at every lock. Nothing else is
 written in a cycle that begins in SEARCH or CHECK. The character in the
 cycle that loses alignment is written, without a start mark. The state
 ``aligned`` (LOCKED) is sent to ``clk_core`` through a two-flop
 synchronizer, and every fall of the synchronized level counts one alignment
 loss.
+
+The characters between a bit slip and the comma that shows the loss of
+alignment are still written at the old offset. Most of them are code
+errors, but any that decode as valid data can make up a hit that the link
+did not send, and its crossing can then have the lane's next hits dropped
+as older than its packet (Packet writer, rule 4).
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -140,7 +146,7 @@ pointer at the same ``rxclk`` edge. The Gray write pointer is synchronized
 into ``clk_core`` by two flip-flops, and the Gray read pointer into
 ``rxclk`` by two flip-flops. The buffer is full when the write pointer is
 8 ahead of the synchronized read pointer. A character that finds the buffer
-full is dropped. Because ``clk_core`` is 1.25 times faster than ``rxclk``
+full is dropped. Because ``clk_core`` is at least 1.25 times faster than ``rxclk``
 and the read side reads in every cycle in which the buffer is not empty,
 this happens only when the core side is held in reset while the receiver
 runs.
@@ -163,7 +169,7 @@ After every character, one in error included, the running disparity follows
 the sub-block rule of the standard. Each 6-bit and then each 4-bit sub-block
 leaves it positive when the sub-block has more ones than zeros or is
 ``000111`` or ``0011``, negative when it has more zeros or is ``111000`` or
-``1100``, and unchanged otherwise. The sub-blocks of K28.5 are never
+``1100``, and unchanged otherwise. The 6-bit sub-block of K28.5 is never
 neutral, so the running disparity after a locking comma is that of the link.
 Each error is counted once per character, in the lane's counters.
 
@@ -321,8 +327,9 @@ SRAM ``2q + 1`` (odd ring words). Word ``w`` of lane ``l``'s ring is at
 address ``128 * (l mod 4) + floor(w / 2)`` in SRAM ``2q + (w mod 2)``.
 Port 0 only writes. Port 1 only reads, for the merger. In shift mode both
 ports are deselected. Each port's clock is gated on its select, so a port
-sees a clock edge only in the cycles that select it and while the core
-reset is asserted (see Clocks, resets and modes).
+sees a clock edge only in the cycles that select it, in the cycle after
+each of them, while the core reset is asserted and in shift (see Clocks,
+resets and modes).
 
 The quad write arbiter gives lane ``l mod 4 = s`` both write ports in every
 cycle ``k`` with ``k mod 4 = s``, counting core cycles from cycle 0 as
@@ -339,7 +346,7 @@ Hit write latency
 
 A hit word must be written within 12 core cycles of the rising edge of
 ``rxclk`` at which the input register holds the last bit of its last
-character. One ``rxclk`` cycle is 1.25 core cycles. ``C1`` is the first
+character. One ``rxclk`` cycle is at most 1.25 core cycles. ``C1`` is the first
 rising edge of ``clk_core`` after the Gray write pointer changes.
 
 .. list-table:: Hit write latency
@@ -561,12 +568,12 @@ while the reset of what it clocks is asserted.
      - ``rxclk_l``
      - lane receive reset released (``rx_rst_n``)
      - core reset asserted, from ``u_rx_block_reset_sync``
-     - 122 or 123 receiver and buffer write flip-flops
+     - 130 or 131 receiver and buffer write flip-flops
    * - ``g_lane[l].u_lane.u_core_clock_gate``, lane
      - ``clk_core``
      - lane receive reset released (``receive_rst_n``)
      - core reset asserted
-     - 68 buffer read, decoder and assembly flip-flops
+     - 70 buffer read, decoder and assembly flip-flops
    * - ``g_sram[i].u_sram.u_write_clock_gate``, SRAM
      - ``clk_core``
      - write port selected (``write_enable`` and not ``scan_mode``) in
@@ -669,10 +676,11 @@ quad 0 at the north, the even SRAM in the west column. The merger and framer
 sit east of the macro field beside the east pins, and the register bank at
 the north edge above the lane band.
 
-The floorplan script derives every size from the synthesized netlist after
-scan replacement, so the figures below move a little with each netlist. They
-are those of the floorplan of placement runs 5 to 9 (commits ``058c431``
-to ``dae924a``), as the run records give them.
+The outline was sized at RTL freeze from the netlist after scan
+replacement of placement runs 5 to 9 (commits ``058c431`` to ``dae924a``),
+and it stays fixed. The flow settings give the die, and the core follows
+from it. The macro rows, channels and bands below are derived again by the
+floorplan script from the core.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -689,21 +697,20 @@ to ``dae924a``), as the run records give them.
    * - core area at 45% utilization
      - (cells + SRAMs) / 0.45
      - 4,940,276 um2
-   * - core height
-     - sqrt(area / 1.6), rounded up to 2.72 um rows
-     - 1,759.84 um
-   * - core width
-     - 1.6 x height, rounded up to 0.46 um sites
-     - 2,816.12 um
    * - die
-     - core and a 10 um margin on every side
-     - 2,836.36 um x 1,781.60 um (5,053,259 um2)
+     - west-east side 1.6 times the north-south side, under the die area
+       goal of 5,053,260 um2
+     - 2,843.2 um x 1,777.0 um (5,052,366 um2)
+   * - core
+     - the die less at least 10 um on every side, in whole 0.46 um sites
+       and 2.72 um rows
+     - 2,822.56 um x 1,754.40 um (4,951,899 um2)
 
 The macro rows take 3 x 416.54 = 1,249.62 um of the core height. The
-remaining 510.22 um is shared between the two inner channels and the two
+remaining 504.78 um is shared between the two inner channels and the two
 edge channels in the ratio 55 to 40, because an inner channel carries the
-buses of two rows and an edge channel those of one: 147.7 um inner and
-107.4 um at the edges, less up to 6.9 um where a macro's top edge is moved
+buses of two rows and an edge channel those of one: 146.1 um inner and
+106.3 um at the edges, less up to 6.9 um where a macro's top edge is moved
 onto the 6.9 um grid that its pins need. The two SRAM columns are a whole
 number of met4 strap pitches apart (31 x 27.14 um), which leaves a column
 channel of 158.2 um, so every macro meets the core grid alike.

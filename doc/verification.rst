@@ -328,11 +328,10 @@ reset that feeds ``async_rst_n`` is itself bypassed to ``rst_n``. No input
 sequence can tell the two apart, so no test can catch the mutant. The tool's
 proof did not settle it within its minute, so it is counted as a survivor.
 
-The SRAM port clock gates of release 1.3 change the draw. On commit
-``8bdca4f`` the tool set two mutants aside by its own rule, without proof,
-and drew others in their place: mutant 9 holds ``scan_en`` at 0 on the test
-enable of SRAM 5's read port gate, and mutant 13 holds the reset term of
-SRAM 2's write port gate enable at 0. Each changes only what the ports see
-while they are idle or in scan. Every control mutant was caught again, and
-29 of the 30 others. The survivor is the same fault as before, now
-mutant 11.
+The SRAM port clock gates change the draw. On commit ``4213bc1`` the tool
+set one mutant aside by its own rule, without proof, and drew another in
+its place: mutant 9 holds ``scan_en`` at 0 on the test enable of SRAM 5's
+read port gate, which changes only what the port sees in scan. Every
+control mutant was caught again, one was proved equivalent and redrawn,
+and 29 of the 30 others were caught. The survivor is the same fault as
+before, now mutant 11. Lines and branches were covered in full.
