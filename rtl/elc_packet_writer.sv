@@ -64,7 +64,8 @@ module elc_packet_writer #(
   logic [4:0]  queue_entry_q [QueueDepth];
   logic [5:0]  queue_head_q;
   logic [5:0]  queue_tail_q;
-  logic [5:0]  queue_used;
+  logic [5:0]  queue_tail_next;
+  logic [5:0]  queue_head_wrapped;
   logic [4:0]  queue_head_count;
 
   logic [MapBits-1:0] packet_map_q;
@@ -160,8 +161,15 @@ module elc_packet_writer #(
   // crossing order.
   assign stale = !still_open && packet_map_busy && ($signed(behind_closed) <= 8'sd0);
 
-  assign queue_used = queue_tail_q - queue_head_q;
-  assign queue_full = (queue_used + 6'(open_q)) >= 6'(QueueDepth);
+  // Find a full queue by comparing the pointers
+  // The queue holds 32 packets when the pointers differ only in the wrap
+  // bit, and 31 when the tail is one short of that. The compare is
+  // shallower than the count's subtract and add, which lay on the critical
+  // path from the tail pointer into the queue entry loads. It rests on the
+  // queue never holding more than 32, which is asserted.
+  assign queue_tail_next = queue_tail_q + 6'd1;
+  assign queue_head_wrapped = {~queue_head_q[5], queue_head_q[4:0]};
+  assign queue_full = (queue_tail_q == queue_head_wrapped) || (open_q && (queue_tail_next == queue_head_wrapped));
 
   // Apply the packet rules
   assign append = hit_in && !early && !late && same && (open_count_q != 5'd31);
@@ -299,17 +307,18 @@ module elc_packet_writer #(
       release_q <= '0;
     end else begin
       if (close_now) begin
-        queue_tail_q <= queue_tail_q + 6'd1;
+        queue_tail_q <= queue_tail_next;
       end
       if (pop) begin
         queue_head_q <= queue_head_q + 6'd1;
         release_q <= release_q + 8'(queue_head_count | 5'd1) + 8'd1;
       end
 
-      // Check the ring and header queue bounds
+      // Check the ring, header queue and descriptor queue bounds
       assert (!start || ((header_slot - release_q) < 8'd254));
       assert (!close_now || !header_valid_q[1] || (slot && header_goes));
       assert (!close_now || ((packet_position >= 7'd6) && (packet_position <= 7'd72)));
+      assert (6'(queue_tail_q - queue_head_q) <= 6'(QueueDepth));
     end
   end
 
@@ -379,7 +388,7 @@ module elc_packet_writer #(
   assign drop = drop_q;
   assign skew = skew_q;
   assign skew_valid = skew_valid_q;
-  assign idle = !stage_valid_q && !open_q && !pending_valid_q && !header_valid_q[0] && (queue_used == 6'd0)
+  assign idle = !stage_valid_q && !open_q && !pending_valid_q && !header_valid_q[0] && (queue_tail_q == queue_head_q)
              && !packet_map_busy && !(|flag_map_q);
 
 endmodule
