@@ -812,7 +812,7 @@ corner (sign-off run 1).
 The registers are split into regions of about 500 and each region into
 leaf clusters, and every upper level groups the nodes below it into groups
 of nearly equal size around their centres, with a buffer at the centre.
-Groups whose net would be longer than 380 um (leaves), 600 um (taps),
+Groups whose net would be longer than 350 um (leaves), 600 um (taps),
 1,000 um (lower trunk) or 1,500 um (upper trunk), or that hold more than one
 node over their level's fanout, are split, so the sparse macro field and
 east band get lighter nets than the dense lane band. The four inverting

@@ -84,13 +84,15 @@ puts "cts: clk_core drives [llength $core_registers] registers and [llength $cor
 # parts of the die get fewer pins, so that their nets stay as short as
 # those of the dense parts. A leaf of 26 pins whose net was estimated at
 # 446 um drove 0.138 pF and gave 152 ps at tt, and every leaf over 135 ps
-# was estimated above 380 um (release 1.3 trial), so leaf nets are held
-# to 380 um.
+# was estimated above 380 um (release 1.3 trial). A leaf held to 380 um
+# here grew to 390 um on the final sink places and gave 151.65 ps (release
+# run 4), because legalization and the ECO move sinks after the tree, so
+# leaf nets are held to 350 um.
 set tree_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16]
 set tap_inverter [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8]
 set leaf_size 26
-set leaf_wire 380
+set leaf_wire 350
 set region_size 500
 set level_fanouts {8 4 3}
 set tap_wire 600
