@@ -376,56 +376,6 @@ if {$mode eq "setup"} {
   repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizedown,sizeup"
 }
 if {$mode eq "clock"} {
-  # Move the logic that the channel clearing leaves beside a macro edge
-  # A cell within a macro's halo of a row channel's edge finds each exit of
-  # move_out_of_channels inside a halo, so it stays in the channel: an
-  # a222oi_1 of the read mux sat 5 um above SRAM 3 from placement to the
-  # final layout of release run 5. Such a cell goes to the nearer end of
-  # its channel, clear of the halos. It moves in this round so that its
-  # new wires are routed and extracted before the functional round repairs
-  # them.
-  set dbu [$block getDefUnits]
-  set margin [expr {2 * $dbu}]
-  set halo [expr {round(($macro_halo + 1) * $dbu)}]
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  set channel_moves 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED}} continue
-    if {[regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf|diode)_} $master]} continue
-    if {[string match {g_sram\[*} [string map {\\ {}} [$inst getName]]] || [string match *clock_mux.u_mux [$inst getName]]} continue
-    set box [$inst getBBox]
-    foreach blockage [$block getBlockages] {
-      set area [$blockage getBBox]
-      if {![$blockage isSoft] || [$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
-      set low [expr {[$area yMin] + $halo + $margin}]
-      set high [expr {[$area yMax] - $halo - $margin - [$box getDY]}]
-      set new_y [expr {min(max([$box yMin], $low), $high)}]
-      set exits {}
-      foreach {distance new_x} [list \
-        [expr {[$box xMin] - [$area xMin]}] [expr {[$area xMin] - $margin - [$box getDX]}] \
-        [expr {[$area xMax] - [$box xMax]}] [expr {[$area xMax] + $margin}]] {
-        if {![blocked_exit $macro_boxes $new_x $new_y [$box getDX] [$box getDY]]} {
-          lappend exits [list $distance $new_x]
-        }
-      }
-      if {[llength $exits]} {
-        lassign [lindex [lsort -integer -index 0 $exits] 0] distance new_x
-        puts [format "%s: %s (%s) moved %.1f um out of a channel" $stage [$inst getName] $master [expr {($distance + abs($new_y - [$box yMin])) / double($dbu)}]]
-        $inst setLocation $new_x $new_y
-        incr channel_moves
-        break
-      }
-    }
-  }
-  puts "$stage: $channel_moves cells moved out of the channels"
-
   # Balance the core tree's leaves on the extracted wires
   # The global route stage balanced them on its own estimates, which put
   # the extracted sinks of a layout up to 0.2 ns off in either direction.

@@ -52,12 +52,20 @@ proc move_out_of_channels {} {
       # an a222oi_1 that reached 0.92 um into inner channel 1 at its east
       # end stayed there to the final layout (release candidate D).
       if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+      # The ends of the channel are also tried with the cell moved clear of
+      # the macros' halos along the channel. A cell within a halo of a
+      # row channel's edge found both ends inside a halo at its own y, so it
+      # stayed: an a222oi_1 of the read mux sat 5 um above SRAM 3 to the
+      # final layout (release run 5).
+      set clear_y [expr {min(max([$box yMin], [$area yMin] + $halo + $margin), [$area yMax] - $halo - $margin - [$box getDY])}]
       set exits {}
       foreach {distance new_x new_y} [list \
         [expr {$x - [$area xMin]}] [expr {[$area xMin] - $margin - [$box getDX]}] [$box yMin] \
         [expr {[$area xMax] - $x}] [expr {[$area xMax] + $margin}] [$box yMin] \
         [expr {$y - [$area yMin]}] [$box xMin] [expr {[$area yMin] - $margin - [$box getDY]}] \
-        [expr {[$area yMax] - $y}] [$box xMin] [expr {[$area yMax] + $margin}]] {
+        [expr {[$area yMax] - $y}] [$box xMin] [expr {[$area yMax] + $margin}] \
+        [expr {$x - [$area xMin] + abs($clear_y - [$box yMin])}] [expr {[$area xMin] - $margin - [$box getDX]}] $clear_y \
+        [expr {[$area xMax] - $x + abs($clear_y - [$box yMin])}] [expr {[$area xMax] + $margin}] $clear_y] {
         if {![blocked_exit $macro_boxes $new_x $new_y [$box getDX] [$box getDY]]} {
           lappend exits [list $distance $new_x $new_y]
         }
