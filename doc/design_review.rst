@@ -195,9 +195,8 @@ record Release 1.3: clock gating).
      - sign-off's gate-level simulation of both netlists, every start, and
        the four-state reset simulation
      - pass: sign-off's gate-level simulation, 24 of 24 runs of both netlists
-       and every start, and the four-state reset simulation (release run 4,
-       ``23a689a``); the reset term alone is shown by no test (mutant 13, set
-       aside by sign-off's rule)
+       and every start, and the four-state reset simulation (release runs 4
+       and 6)
    * - G2
      - serious
      - A group of eight registers loaded in a quarter of the cycles saves
@@ -234,8 +233,115 @@ record Release 1.3: clock gating).
      - pass: every rxclk tree within 2.519 ns and 0.178 ns (release run 3: at most
        2.599 ns and 0.193 ns)
 
-The reading of the RTL change found nothing serious. It noted that an idle
-read port now holds its last word on ``dout1``, so the four-state reset
-simulation no longer shows an idle port as unknown once it has been read,
-and that the write port gates of SRAMs 1, 3 and 5, whose ``clk0`` faces the
-column channel, are moved into the rows by legalization.
+The reading of the RTL change found nothing serious. It noted that the
+write port gates of SRAMs 1, 3 and 5, whose ``clk0`` faces the column
+channel, are moved into the rows by legalization. It also noted that an idle
+read port held its last word on ``dout1``. That was the held select of D3
+below, and with the deselecting edge the kit's model drives ``dout1``
+unknown again one cycle after the last read.
+
+Lane decoding and SRAM port clocking
+------------------------------------
+
+Three faults were found in the design after release run 4, each with a
+failing case on the RTL of ``86ddd53``. The specification was mended
+(Lane receiver, Elastic buffer, 8b/10b decoder and hit assembly, Memories
+and write slots, Clocks, resets and modes), and the mended rules were then
+read against the requirements for breaks in ordinary operation, at lane
+enable, relock, errors, reset and scan, and against the latency and
+throughput bounds. Nothing in that reading was simulated. It found nothing
+serious. Its minor findings are L1 to L5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - outcome
+   * - D1
+     - serious
+     - A lane is enabled while its link sends hits, and the transmitter's
+       running disparity before the first written character is positive.
+       The decoder starts negative, counts a disparity error on a clean
+       link and frames a hit from the wrong bytes (0x0940c009 was sent on
+       the uplink). The same follows every relock.
+     - The receiver writes its locking comma with a start mark, and the
+       decoder judges a marked character at either running disparity.
+     - ``lane_reset``: every lane enabled on an idle link and while hit
+       pairs stream, at both running disparities; ``errors``: a relock
+       after a bit slip while hits stream
+     - pass: both runs fail on the RTL of ``86ddd53`` (164 and 693
+       errors) and pass on the mended RTL, in RTL and in the gate-level
+       runs of both netlists (release run 6)
+   * - D2
+     - serious
+     - A code error in the first byte of one hit amid back-to-back hits
+       restarts the byte count at its second byte, and every hit up to the
+       next K is framed across two hits (0x120e00b6 was sent).
+     - The assembly keeps a framed flag, cleared by an error and set by a
+       K, and takes data only while it is set.
+     - ``errors``: a code error and a disparity error in place of the
+       first, second and fourth byte of a hit amid back-to-back hits
+     - pass: ``errors`` fails on the RTL of ``86ddd53`` and passes on the
+       mended RTL, in RTL and in the gate-level runs (release run 6)
+   * - D3
+     - serious
+     - After a port's last access its gate passes no further edge, so the
+       macro keeps ``csb`` registered low and its word line open through
+       every idle cycle, a state that no view or model covers. The saving
+       that justified the gates rests on a Liberty view that gives every
+       clock edge the same energy, selected or not.
+     - Each gate is enabled on the select of this cycle or the one before,
+       so every access is followed by one deselecting edge. The power
+       figure is an estimate, and the gates' saving an upper bound.
+     - an assertion in ``elc_sram_512x32`` that the edge after a selected
+       edge is enabled, in every bench run and in the gate-level runs of
+       both netlists
+     - pass: with the old enable, 11 of the 12 bench runs fail on the
+       assertion; with the mended enable every run passes (release run
+       6). The power is reported as an estimate, and the gates' saving on
+       the SRAMs' view, at most 10.32 mW, as an upper bound
+   * - L1
+     - minor
+     - A single bit error turns a data byte into a valid K other than
+       K28.5 (D.23.1 into K23.7). The K frames the next bytes, and where
+       they are neutral in disparity a hit that was never sent can follow
+       before an error shows.
+     - none in this release. The link sends only K28.5, so treating every
+       other K as an error would close most such cases, and it is listed
+       as a weakness.
+     - none
+     - open
+   * - L2
+     - minor
+     - The text had the locking comma written "at the locked offset" in the
+       cycle in which the offset takes the candidate's value.
+     - The text names the comma at the candidate offset.
+     - ``errors``: the relock after a bit slip at a new offset
+     - pass: the relocks of ``errors`` write the comma at the new offset
+   * - L3
+     - minor
+     - A lane clock faster than 15.593 ns is allowed, but the constraints
+       time every ``rxclk`` at 15.593 ns only.
+     - none. The receiver's setup slack at 15.593 ns is the margin left.
+     - none
+     - open
+   * - L4
+     - minor
+     - The characters between a bit slip and the loss of alignment are
+       written at the old offset and can make up a hit that the link did
+       not send, whose crossing then drops the lane's next hits as older.
+     - The specification states it (Lane receiver).
+     - none
+     - open
+   * - L5
+     - minor
+     - The gate sink counts, the outline, the 1.25 ratio and the port clock
+       edges of Memories and write slots were stale in the specification.
+     - The specification was corrected.
+     - none
+     - closed by the text

@@ -9,21 +9,18 @@ clock, reset and scan pins on the south edge. This guide gives what you need
 to place, power, route and time it at the top. The function behind the pins
 is in the Bhiwandi-ELC specification and the Bhiwandi-ELC interface.
 
-Release 1.2 of the block is signed off at the specification's targets
-(run record Release 1.2, release run 2). Time the top against
-the budgets below; the figures of this release give what each budget
-leaves.
+Release 1.3 of the block is signed off at the specification's targets
+(run record Release 1.3: lane decoding, SRAM port clocking and outline,
+release run 6). Time the top against the budgets below; the figures of this
+release give what each budget leaves.
 
-Release 1.3 keeps the outline, the pins, the supplies and the constraints
-of release 1.2. Its flow needs fewer hold delay cells in shift mode and
-smaller clock and SRAM input buffers (run record Release 1.3: area and power
-recovery), and each SRAM port clock is gated on its select, which brings
-the workload's power to about 128 mW (run record Release 1.3: clock
-gating). The gates are inside the block and need nothing at the top:
-``scan_en`` opens them in shift, as it opens the lane gates. Release 1.3 is
-not signed off yet, since its release run missed setup and the clock pin
-slew limit. The figures and views below are therefore release 1.2's, and
-no view was written for a release 1.3 layout.
+Against release 1.2, release 1.3 changes what you see at the top in two
+ways. The outline is now 2,843.2 um by 1,777.0 um, the ratio of 1.6 that the
+specification asks for, so every pin has moved along its edge, while the
+edges, layers, order and pitches stay those of release 1.2. Each SRAM port
+clock is gated inside the block, which needs nothing at the top, because
+``scan_en`` opens the gates in shift as it opens the lane gates. The
+constraints and supplies are those of release 1.2.
 
 Views
 -----
@@ -166,7 +163,7 @@ clocks in shift mode and runs alone. The insertion delay of each clock,
 from its pin to the block's registers, is in the table of figures, and
 ``clocks.rpt`` gives it for every lane. The ``clk_core`` insertion delay
 and skew are within the specification's 3.5 ns and 0.6 ns at the slow
-corner, with 0.06 ns and 0.10 ns to spare.
+corner, with 0.32 ns and 0.30 ns to spare.
 
 Port budgets
 ------------
@@ -222,9 +219,10 @@ corner's reference register for an output, and plus that arrival for an
 input. The arrivals are in the table of figures, and each SDC names its own
 in its header. This is why there is one SDC for each corner.
 
-The uplink outputs meet the serializer's 0.5 ns hold with 0.242 ns to
-spare at the fast corner (release run 2), so a serializer clock later than
-the reference arrival at ff by more than that breaks it.
+The uplink outputs meet the serializer's 0.5 ns hold with 0.052 ns to
+spare at the fast corner (release run 6), so a serializer clock later than
+the reference arrival at ff by more than that breaks it. That is less than
+the 0.20 ns margin that the block means to keep.
 
 Reset
 -----
@@ -288,10 +286,10 @@ Figures of this release
 -----------------------
 
 Every figure of this guide that comes from a run is in this table. The
-sign-off figures come from release run 2, ``make signoff`` on a clean
-checkout with the flow of commit ``4c620bf`` (run record Release 1.2), and
-the view figures from ``make views`` on the layout of that run (release
-1.2). The pins are those of release 1.1.
+sign-off figures come from release run 6, ``make signoff`` on a clean
+checkout of commit ``4db2d54`` (run record Release 1.3: lane decoding, SRAM
+port clocking and outline), and the view figures from ``make views`` on the
+layout of that run.
 
 .. list-table::
    :header-rows: 1
@@ -300,43 +298,44 @@ the view figures from ``make views`` on the layout of that run (release
      - value
      - run
    * - static IR drop of the block, each rail
-     - 7.4 mV (0.41%), at 145.7 mW on the sustained workload
-     - release run 2
+     - 6.8 mV (0.38%), at 133.2 mW on the sustained workload
+     - release run 6
    * - left for the top's grid, of the 3% limit
-     - 2.59% (46.6 mV)
-     - release run 2
+     - 2.62% (47.2 mV)
+     - release run 6
    * - ``clk_core`` insertion delay and skew
-     - 2.954 ns and 0.271 ns at ss, 1.134 ns and 0.120 ns at ff
-     - clock report, release run 2
+     - 3.181 ns and 0.304 ns at ss, 1.215 ns and 0.125 ns at ff
+     - clock report, release run 6
    * - ``rxclk`` insertion delay, lanes 0 to 11
-     - at most 2.572 ns at ss and 0.934 ns at ff, skew at most 0.108 ns
-     - clock report, release run 2
+     - at most 2.602 ns at ss and 0.922 ns at ff, skew at most 0.164 ns
+     - clock report, release run 6
    * - ``clk_core`` arrival at the uplink reference register, late and early
-     - 2.810 and 2.540 ns at ss, 1.591 and 1.438 ns at tt, 1.083 and
-       0.980 ns at ff
+     - 3.068 and 2.774 ns at ss, 1.722 and 1.558 ns at tt, 1.170 and
+       1.058 ns at ff
      - views
    * - ``scan_clk`` arrival at the scan reference register, late and early
-     - 3.315 and 2.997 ns at ss, 1.862 and 1.683 ns at tt, 1.259 and
-       1.139 ns at ff
+     - 3.500 and 3.165 ns at ss, 1.954 and 1.767 ns at tt, 1.318 and
+       1.192 ns at ff
      - views
    * - worst setup slack, functional mode at ss
-     - +0.149 ns (paths through an SRAM are estimates)
-     - release run 2
+     - +0.199 ns (paths through an SRAM are estimates)
+     - release run 6
    * - worst hold slack between registers, both modes
-     - +0.130 ns at ss, +0.142 ns at ff (functional); +0.142 ns (shift)
-     - release run 2
+     - +0.082 ns at ff and +0.053 ns reset removal (functional); +0.049 ns
+       at ff (shift)
+     - release run 6
    * - uplink output hold against the serializer's 0.5 ns
-     - +0.242 ns at ff (worst ``up_data[29]``), +0.637 ns at tt, +1.730 ns
+     - +0.052 ns at ff (worst ``up_data[1]``), +0.386 ns at tt, +1.234 ns
        at ss
-     - release run 2
+     - release run 6
    * - Gray buses, both corners
-     - spread at most 1.349 ns, write pointers at most 3.441 ns, read
-       pointers at most 3.633 ns
-     - Gray-bus report, release run 2
+     - spread at most 0.425 ns, write pointers at most 2.345 ns, read
+       pointers at most 2.533 ns
+     - Gray-bus report, release run 6
    * - scan chains
-     - 8 chains of 1,241 to 1,246 flip-flops, 15 lockup latches, every
+     - 8 chains of 1,258 to 1,262 flip-flops, 15 lockup latches, every
        chain beginning and ending on the core tree
-     - scan shift simulation, release run 2
+     - scan shift simulation, release run 6
    * - timing model against flat timing, ``rxdata``
      - up to 0.27 ns better at ss, 0.14 ns at tt and 0.10 ns at ff, for
        setup and hold
@@ -365,4 +364,4 @@ maximum delays. Take their budgets from the SDC.
 
 The views were loaded in KLayout, OpenROAD and OpenSTA. A route of the top
 to the LEF's pins and LVS of ``elc_top.pg.v`` against ``elc_top.gds`` were
-not run with the views. LVS and DRC pass on the layout of release run 2.
+not run with the views. LVS and DRC pass on the layout of release run 6.

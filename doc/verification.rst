@@ -328,7 +328,8 @@ reset that feeds ``async_rst_n`` is itself bypassed to ``rst_n``. No input
 sequence can tell the two apart, so no test can catch the mutant. The tool's
 proof did not settle it within its minute, so it is counted as a survivor.
 
-The SRAM port clock gates change the draw. On commit ``4213bc1`` the tool
+The SRAM port clock gates change the draw. On commits ``4213bc1`` and
+``05eca8e`` and in release run 6 (``4db2d54``) the tool
 set one mutant aside by its own rule, without proof, and drew another in
 its place: mutant 9 holds ``scan_en`` at 0 on the test enable of SRAM 5's
 read port gate, which changes only what the port sees in scan. Every

@@ -367,6 +367,42 @@ command.
      - 0
      - 0
      - 611,194, 47.8%
+   * - trial of the mended RTL and outline (working build)
+     - ``79cb190``
+     - GDS, full sign-off with the earlier cases: bench and gate-level runs failed on the cases, setup and clock pin slew passed; power 133.88 mW
+     - +0.149 (-0.196 at global route)
+     - 0
+     - +0.051 (ff); uplink output hold not read
+     - 0
+     - 0
+     - 619,423 (sign-off's figure), 48.0%
+   * - release run 5
+     - ``05eca8e``
+     - GDS, full sign-off: SIGNOFF FAIL only on the three pending rows; floorplan check failed (one read mux cell in inner channel 1)
+     - +0.155
+     - 0
+     - +0.055 (reset removal, ff); uplink output hold +0.233 (ff)
+     - 0
+     - 0
+     - 615,818, 47.9%
+   * - release run 5 moved to ``944d702``
+     - ``944d702``
+     - stopped in the functional ECO round, after CI on the same commit failed its floorplan check on the stitched placement
+     - -2.068 (functional round's input, the moved cell's path)
+     - -2.086
+     - not read
+     - 0
+     - not reached
+     - not read
+   * - release run 6 (release 1.3)
+     - ``4db2d54``
+     - GDS, full sign-off: SIGNOFF PASS; every project check passed; power 133.18 mW
+     - +0.199
+     - 0
+     - +0.049 (shift, ff); uplink output hold +0.052 (ff)
+     - 0
+     - 0
+     - 616,501, 47.9%
 
 Records:
 
@@ -384,3 +420,4 @@ Records:
 - Release 1.2: one netlist from every checkout, and a core tree balanced on its own layout (``release-2.rst``)
 - Release 1.3: area and power recovery, the candidates and release run 3 (``release-3.rst``)
 - Release 1.3: clock gating, the gate candidates, the trials and release run 4 (``release-4.rst``)
+- Release 1.3: lane decoding, SRAM port clocking and outline, release runs 5 and 6 (``release-5.rst``)

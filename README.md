@@ -8,24 +8,20 @@ non-empty crossing to the uplink serializer. It is one flat block,
 (three quads and six `sky130_sram_2kbyte_1rw1r_32x512_8`), the lane count
 that the first synthesis chose (run record First synthesis and lane count).
 
-![Routed layout of release run 4](runs/pictures/layout.png)
+![Routed layout of release run 6](runs/pictures/layout.png)
 
-Release 1.3 gates each SRAM port clock on its select, which takes the
-workload's power from release run 3's 142.01 mW to 128.02 mW against the
-goal of 138.4 mW (run record Release 1.3: clock gating). The RTL changed
-for it after the freeze at `5a1ef96`, in commit `8bdca4f`. Release run 4, a
-clean checkout of `23a689a` with `make signoff` on 8 threads, gave SIGNOFF
-FAIL: 27 checks passed, and slack (setup -0.380 ns at ss) and clocks
-(one core leaf at 151.65 ps against 150 ps at tt) failed, and every project
-check passed. The working build
-of the same commit gave the same netlist and final DEF, byte for byte.
-Commit `96769d5` adds an ECO round that resizes for setup on the extracted
-wires; `make signoff` on the working build of that commit reads -0.184 ns
-at ss (from -0.380 ns) and still fails slack and clocks, since the clock pin
-slew miss is not mended.
-Release 1.3 is therefore not signed off. Release 1.2 (flow of commit
-`4c620bf`, record `runs/release-2.rst`) remains the last release that
-`--release` passed.
+Release 1.3 gates each SRAM port clock on its select and mends three faults
+found after release run 4: a lane now takes the link's running disparity and
+framing from its locking comma, the hit assembly waits for a K character
+after a link error, and each SRAM port gets one deselecting edge after its
+last access. The die now has the outline ratio of 1.6, and the flow meets
+setup and the clock pin slew limit again (run record Release 1.3: lane
+decoding, SRAM port clocking and outline). Release run 6, `make signoff` on
+a clean checkout of `4db2d54` with 8 threads, gave SIGNOFF PASS with 29
+checks passed, and every project check passed; `signoff run --release` on
+the same checkout then gave SIGNOFF PASS with 30 checks passed. Release 1.3 is therefore signed off on
+that run. Two of the project's own margins, which sign-off does not hold,
+are not kept (Open, below).
 
 The flow runs from RTL to a routed, filled GDS, with 8 scan chains, a core
 clock tree laid out from its sinks and balanced on each layout's own wires,
@@ -35,96 +31,115 @@ each loaded and checked.
 
 ## Targets and results
 
-The release 1.3 column comes from release run 4 (`make signoff` on a clean
-checkout of `23a689a`), and the other two from release runs 3 and 2; the
-release 1.3 bounds of the last rows are set against release 1.2.
+The release 1.3 column comes from release run 6 (`make signoff` on a clean
+checkout of `4db2d54`, record `runs/release-5.rst`), and the other two from
+release runs 4 and 2. The release 1.3 bounds of the last rows are set
+against release 1.2. Paths through an SRAM and the power rest on the SRAMs'
+typical-only view and are estimates.
 
-| target | bound | release 1.3 candidate (release run 4) | release run 3 | release 1.2 (release run 2) |
+| target | bound | release 1.3 (release run 6) | release run 4 | release 1.2 (release run 2) |
 |---|---|---|---|---|
-| uplink throughput at peak input | at least 4.87 Gb/s | 4.975 Gb/s | 4.975 Gb/s | 4.975 Gb/s |
+| uplink throughput at peak input (64 bits a header or data word, 32 a padded word, from the first close to the end of the workload) | at least 4.87 Gb/s | 4.975 Gb/s | 4.975 Gb/s | 4.975 Gb/s |
 | event header latency | at most 7 cycles | 5 cycles (fixed) | 5 cycles (fixed) | 5 cycles |
 | hit write latency | at most 12 cycles | 11.25 cycles (simulation, no wire delay) | 11.25 cycles (simulation, no wire delay) | 11.25 cycles |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (two set aside by sign-off's rule and redrawn; the survivor is the same equivalent fault) | 29 of 30 and 20 of 20 (the survivor is equivalent, `doc/verification.rst`) | the same |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 (one set aside by sign-off's rule and redrawn; the survivor is the same equivalent fault) | 29 of 30 and 20 of 20 | the same |
 | gate simulation, both netlists | every run, random and all-ones starts | 24 of 24 | 24 of 24 | 24 of 24 |
-| setup at ss, every clock | not negative; release 1.3 keeps +0.10 ns | **-0.380 ns, failed** (71 endpoints; lane 7 queue entry load) | +0.124 ns (SRAM figures are estimates) | +0.149 ns |
-| hold between registers, both modes, every corner | not negative; release 1.3 keeps +0.05 ns | +0.061 ns (worst hold or removal check); +0.083 ns register hold at ff; +0.073 ns in shift mode at ff | +0.065 ns (reset removal, ff); +0.086 ns in shift mode at ff | +0.059 ns (reset removal, ff); +0.142 ns in shift mode at ff |
-| uplink output hold at ff, the serializer's 0.5 ns | not negative; release 1.3 keeps +0.20 ns | +0.070 ns, **under the +0.20 ns margin** (+0.405 ns at tt, +1.274 ns at ss) | +0.254 ns (+0.658 ns at tt, +1.753 ns at ss) | +0.242 ns |
-| `clk_core` insertion delay, skew at ss | 3.5 ns, 0.6 ns (margin targets 3.2 ns, 0.45 ns) | 3.092 ns, 0.353 ns (1.189 ns, 0.139 ns at ff) | 3.100 ns, 0.355 ns (1.202 ns, 0.143 ns at ff) | 2.954 ns, 0.271 ns |
-| `rxclk` insertion delay, skew | 3.0 ns, 0.5 ns | at most 2.519 ns, 0.178 ns | at most 2.599 ns, 0.193 ns | at most 2.572 ns, 0.108 ns |
-| port registers within the mean (clocks check) | 0.5 ns, 1.2 ns in shift | met: uplink 0.011 ns, scan 0.147 ns | met: uplink 0.033 ns, scan 0.138 ns | uplink 0.064 ns, scan 0.172 ns |
-| clock pin slew at typical | 150 ps | **151.65 ps, failed** (25 pins of one core leaf) | 143.7 ps | 145.5 ps |
-| Gray buses, both corners | 1.5 ns spread, 10 ns delay, 6 ns on write pointers | 0.387 ns, 2.557 ns, 2.355 ns | 1.345 ns, 3.543 ns, 2.325 ns | 1.349 ns, 3.633 ns, 3.441 ns |
-| outline | die area at most 5,053,260 um2, 45% start, aspect 1.6 | 5,053,259 um2; 47.8% final | 5,053,259 um2; 47.7% final | 48.3% final |
-| signal routing | met1 to met4 | met1 to met4, no router marker, no open net | met1 to met4, no router marker, no open net | the same |
-| static IR drop per rail | 3% | 0.35% (6.3 mV) | 0.41% (7.4 mV) | 0.41% (7.4 mV) |
-| DRC, LVS, antennas | no marker | none; LVS passes; no antenna violation | none; LVS passes; no antenna violation | the same |
-| slew, capacitance | Liberty and SDC limits | met: worst slew 0.269 ns, worst capacitance 19.39 fF against 20.15 fF | met: worst slew 0.213 ns, worst capacitance 19.4 fF against 20.15 fF | 0.197 ns; 24.7 fF against 25.65 fF |
-| SRAM data, address and control input slew at ss | 0.3 ns (project limit) | at most 0.269 ns, 0 of 342 over | at most 0.212 ns, 0 of 342 over | 0.197 ns |
-| channels | no logic cell between macros | none on the final database | none on the final database | none |
-| scan chains | 8, flushed | 8 chains of 1,241 to 1,246 flops; every chain returns its stream | 8 chains of 1,241 to 1,246 flops; every chain returns its stream | the same |
+| setup at ss, every clock | not negative; release 1.3 keeps +0.10 ns | +0.199 ns (SRAM write port gate enable) | **-0.380 ns, failed** | +0.149 ns |
+| hold between registers, both modes, every corner | not negative; release 1.3 keeps +0.05 ns | +0.049 ns in shift mode at ff, **1 ps under the +0.05 ns margin**; +0.053 ns reset removal and +0.082 ns register hold at ff in functional mode | +0.061 ns; +0.073 ns in shift mode at ff | +0.059 ns; +0.142 ns in shift mode at ff |
+| uplink output hold at ff, the serializer's 0.5 ns | not negative; release 1.3 keeps +0.20 ns | +0.052 ns, **under the +0.20 ns margin** (+0.386 ns at tt, +1.234 ns at ss) | +0.070 ns, under the margin | +0.242 ns |
+| `clk_core` insertion delay, skew at ss | 3.5 ns, 0.6 ns (margin targets 3.2 ns, 0.45 ns) | 3.181 ns, 0.304 ns (1.215 ns, 0.125 ns at ff) | 3.092 ns, 0.353 ns | 2.954 ns, 0.271 ns |
+| `rxclk` insertion delay, skew | 3.0 ns, 0.5 ns | at most 2.602 ns, 0.164 ns | at most 2.519 ns, 0.178 ns | at most 2.572 ns, 0.108 ns |
+| port registers within the mean (clocks check) | 0.5 ns, 1.2 ns in shift | met: uplink 0.022 ns, scan 0.144 ns | uplink 0.011 ns, scan 0.147 ns | uplink 0.064 ns, scan 0.172 ns |
+| clock pin slew at typical | 150 ps | 136.17 ps | **151.65 ps, failed** | 145.5 ps |
+| Gray buses, both corners | 1.5 ns spread, 10 ns delay, 6 ns on write pointers | 0.425 ns, 2.533 ns, 2.345 ns | 0.387 ns, 2.557 ns, 2.355 ns | 1.349 ns, 3.633 ns, 3.441 ns |
+| outline | die area at most 5,053,260 um2, 45% start, west-east side 1.6 times north-south | 2,843.2 x 1,777.0 um, ratio 1.600, 5,052,366 um2; 47.9% final | 2,836.36 x 1,781.60 um, ratio 1.592 (**missed**), 5,053,259 um2 | ratio 1.592 (**missed**) |
+| signal routing | met1 to met4 | met1 to met4, no router marker, no open net | the same | the same |
+| static IR drop per rail | 3% | 0.38% (6.8 mV) | 0.35% (6.3 mV) | 0.41% (7.4 mV) |
+| DRC, LVS, antennas | no marker | none; LVS passes; no antenna violation | the same | the same |
+| slew, capacitance | Liberty and SDC limits | met: worst slew 0.277 ns, worst capacitance 23.59 fF against 24.73 fF | met: worst slew 0.269 ns, capacitance 19.39 fF against 20.15 fF | 0.197 ns; 24.7 fF against 25.65 fF |
+| SRAM data, address and control input slew at ss | 0.3 ns (project limit) | at most 0.277 ns, 0 of 342 over | at most 0.269 ns | 0.197 ns |
+| channels | no logic cell between macros | none on the stitched or the final database | none on the final database | none |
+| scan chains | 8, flushed | 8 chains of 1,258 to 1,262 flops; every chain returns its stream | 8 chains of 1,241 to 1,246 flops | the same |
 | control outputs after reset (four-state) | never unknown | known in all 400 cycles | known in all 400 cycles | the same |
-| synthesized cells | 1.5 x 36,000 | 45,105, the same netlist in every run | 44,671, the same netlist in every run | 44,832 |
-| power on the workload (goal) | release 1.3: at most 138.4 mW | 128.02 mW, met | **142.01 mW, not met (open)** | 145.73 mW |
-| placed standard-cell area without fill and taps | release 1.3: at most 617,057 um2 | 611,194 um2 (-3.9%) | 607,986 um2 (-4.4%) | 636,141 um2 |
-| shift-mode hold delay cells | release 1.3: at most 855 | 73 | 63 | 2,567 |
+| synthesized cells | 1.5 x 36,000 | 45,086, the same netlist in every run | 45,105 | 44,832 |
+| power on the workload (goal, an estimate on the SRAMs' typical view) | release 1.3: at most 138.4 mW | 133.18 mW, met (estimate) | 128.02 mW (with held selects) | 145.73 mW |
+| placed standard-cell area without fill and taps | release 1.3: at most 617,057 um2 | 616,501 um2 (-3.1%) | 611,194 um2 | 636,141 um2 |
+| shift-mode hold delay cells | release 1.3: at most 855 | 110 (55 at the tree stage, 55 in the ECO) | 73 | 2,567 |
 
 ## Closed and open
 
 Closed in release 1.3:
 
-- Each SRAM port clock has an `elc_clock_gate` on its select, open while the
-  core reset is asserted and in shift. The gates hang on the core tree's
-  upper trunk with a driver and one leaf, two levels ahead of the macro pin,
-  so the SRAM pins stay balanced with the register leaves. The SRAMs'
-  Liberty power fell from 26.56 mW to 11.96 mW, and the power goal is
-  met (128.02 mW). The specification lists every clock gate with its
-  enable and reset rule.
-- The table of gate candidates (`make gate-candidates`) weighs every SRAM
-  port and every clk_core register group of 16 or more from a layout's
-  power and workload activity; only the SRAM ports were gated.
-- The SRAM input buffers are `buf_4`: on one placement they took 1,589
-  fewer antenna diodes than `buf_2`, 3,282 um2 less in all.
-- The ECO holds the SRAM output nets through its general repair, which had
-  split one by the SRAM view's fanout limit of 4, counting antenna diodes,
-  and failed the pin's 27.56 fF.
-- The core tree's leaf nets are held to 380 um.
-- Shift-mode hold is repaired in an ECO round on the extracted wires
-  (release run 3: 63 cells against release 1.2's 2,567), and the placed
-  standard-cell area stays under release 1.2 less 3% (`make cell-area`).
+- A lane writes the comma that locks it into the elastic buffer with a start
+  mark, and the decoder judges that comma at either running disparity. A
+  lane enabled or relocked on a clean link counts no disparity error and
+  frames its first hit from the right byte, whatever the transmitter's
+  running disparity (bench `lane_reset` and `errors`, which fail on the RTL
+  of `86ddd53`).
+- After a code or disparity error the hit assembly takes no data until the
+  next K character, so the hits up to that K are lost and none is made up
+  (bench `errors`).
+- Each SRAM port clock gate passes one deselecting edge after the port's
+  last access, so no port is held selected while its clock is stopped. An
+  assertion in `elc_sram_512x32` checks it in every run. The gates' saving
+  on the SRAMs' typical view, 26.56 mW (release run 3, ungated) less 16.24 mW (release run 6), 10.32 mW, is an upper bound, because
+  that view charges a deselected edge as much as a selected one.
+- The die has the outline ratio of 1.6 (2,843.2 x 1,777.0 um), and the
+  floorplan check measures the die.
+- `flow/sram_inputs.tcl` keeps a driver beside an SRAM pin only if it is at
+  least as strong as the input buffer.
+- A full descriptor queue is found by comparing the queue pointers, which
+  took about 5 ns of logic off the path from a lane's queue tail pointer to
+  its queue entries, the setup miss of release run 4.
+- The core tree's leaf nets are held to 350 um, which leaves room for the
+  sinks that move after the tree (release run 4's 151.65 ps leaf).
+- The channel clearing also moves a cell that lies within a macro's halo
+  at a channel's edge.
+- The specification gives 27 hits for one crossing, how hits are framed on
+  the link, when map bit 0 clears, when `LANE_SKEW` changes, and that a
+  lane clock may run faster than 15.593 ns while its period stays longer
+  than that of `clk_core`.
 
 Open:
 
-- Setup at ss, -0.380 ns in release run 4 on the path from lane 7's queue
-  tail pointer to its queue entry 20. The ECO's functional round had timed
-  that path's rebuffered nets from the wire load model. On the working
-  build of `96769d5` the new setup round brings it to -0.184 ns
-  (sign-off, 17 endpoints), still a miss; no release run was made of that
-  commit.
-- Uplink output hold at ff: +0.070 ns in release run 4, under the +0.20 ns
-  margin that release 1.3 keeps (release run 3: +0.254 ns).
-- Clock pin slew at tt: one core leaf of 25 register bank pins gave
-  151.65 ps against 150 ps in release run 4, although its net was estimated
-  under the new 380 um leaf limit. The leaf limit alone does not bound the
-  load. Not yet mended.
-- Release 1.3 has no release run that passes, so `--release` was not run.
-- `signoff/pending` lists the open items.
+- Uplink output hold at ff: +0.052 ns in release run 6, under the
+  +0.20 ns margin that release 1.3 keeps over the serializer's 0.5 ns
+  (release run 5: +0.233 ns; release run 4: +0.070 ns). Sign-off holds it
+  to 0 and passes. The margin moves with each layout, because the flow
+  repairs these outputs to sign-off's bound and not to the margin; the
+  cause is not mended.
+- Hold in shift mode at ff: +0.049 ns in release run 6, 1 ps under the
+  +0.05 ns margin that release 1.3 keeps (from `g_lane[11]`'s buffer entry
+  to its read register). Sign-off passes it.
+- The timing views and the integration figures are of release run 6; a
+  route of the top to the LEF's pins and LVS of `elc_top.pg.v` against
+  `elc_top.gds` were not run with the views.
 
 Known weaknesses:
 
-- The register groups' savings in the candidate table are upper bounds from
-  each register's change rate; their load rates were not measured. The
-  hit count queues could save up to about 8 mW with one gate a lane.
-- An idle read port now holds its last word on `dout1`, where the kit's
-  model drove X after every clock edge, so the four-state reset simulation
-  no longer shows an idle port as unknown once it has been read.
-- Mutant 13 (the reset term of an SRAM port gate's enable held at 0) is set
-  aside by sign-off's own rule, so no test shows that term is needed; the
-  gate-level starts of sign-off pass with it in.
+- A single bit error that turns a data byte into a valid K character other
+  than K28.5 (D.23.1 into K23.7) frames the following bytes as a new hit,
+  and where they are neutral in disparity a hit that the link did not send
+  can follow before an error shows. The link sends only K28.5, but the
+  decoder accepts every K character (design review L1).
+- The characters between a bit slip and the loss of alignment are written
+  at the old offset. Most are code errors, but any that decode as data can
+  make up a hit, whose crossing can then drop the lane's next hits as older
+  (specification, Lane receiver). The `errors` case moves its bit slips off
+  the offsets where this happens.
+- Every `rxclk` is timed at 15.593 ns only, although a faster lane clock is
+  allowed (design review L3).
+- The SRAM paths and the SRAMs' power rest on a typical-only Liberty view,
+  so their slacks and the power figure are estimates. The write latency
+  figure has no wire delay. The scan shift simulation has no delays.
+- The register groups' savings in the candidate table of release run 3 are
+  upper bounds from each register's change rate; their load rates were not
+  measured.
 - The global routes' estimates read the long spaced trunk nets slower than
-  extraction does: release run 4's core sinks read 2.975 to 3.348 ns at ss at
-  global route, over the 3.2 ns target, and the extracted tree came out at
-  3.092 ns with 0.353 ns of skew.
+  extraction does, so the global route stage balances the core tree to a
+  later target than the extracted wires need, and the ECO's clock round
+  takes delay buffers out again.
 - The ECO's repairs insert buffers whose new nets the round times from the
   wire load model; the setup round resizes only, and the results are read
   again on the extracted wires and by sign-off.
@@ -133,26 +148,24 @@ Known weaknesses:
   those pins to the constraints' 1.5 ns.
 - The SRAM input buffers are held from repair (`dont_touch`), so the ECO can
   neither resize them nor buffer their nets.
-- The SRAM paths rest on a typical-only Liberty view, so their slacks are
-  estimates. The write latency figure has no wire delay. The scan shift
-  simulation has no delays.
-- The views and `doc/integration.rst` are release 1.2's; the views were not
-  written for a release 1.3 layout.
+- The margins are thin in places: setup +0.199 ns against the +0.10 ns margin, the placed cell
+  area 556 um2 under its bound, the die area 894 um2 under the goal, and the
+  power 5.2 mW under the goal.
 
 ## RTL freeze and outline
 
-The RTL was frozen at commit `5a1ef96`. One later commit changes it:
-`8bdca4f` gates the SRAM port clocks for release 1.3's power goal (design
-review, Clock gating). The others change only the flow, the constraints, the
-sign-off configuration and the documents. The outline
-was sized at RTL freeze for 45% starting utilization with the west-east side
-1.6 times the north-south side, and the floorplan takes it as fixed figures:
+The RTL was frozen at commit `5a1ef96`. Later commits change it for release
+1.3: `8bdca4f` gates the SRAM port clocks (design review, Clock gating),
+`c85469a` and `ead5732` mend the lane decoding and the SRAM port clocking
+(design review, Lane decoding and SRAM port clocking), and `af234b3`
+rewrites the full-queue term for timing. The outline was sized at RTL freeze
+for 45% starting utilization, and the flow settings fix the die at the ratio
+of 1.6 within the die area goal:
 
 | quantity | value |
 |---|---|
-| die | 2,836.36 x 1,781.60 um |
-| core | 2,816.12 x 1,759.84 um |
-| die area | 5,053,259 um2 (core 4,955,921 um2) |
+| die | 2,843.2 x 1,777.0 um (5,052,366 um2) |
+| core | 2,822.56 x 1,754.40 um (4,951,899 um2), 6,136 sites and 645 rows |
 
 ## Using the repository
 
@@ -183,8 +196,9 @@ sky130A PDK in `$PDK_ROOT` and OpenROAD-flow-scripts' sky130hd platform in
 `build` may be a link to a scratch folder. CI runs `.ci/run` on a clean
 clone with `CI=true` and an empty `HOME`; on commit `fd7a757` it passed in
 1,053 s, with two layout runs on the machine at the same time, and on
-commit `54baa2a` in 1,022 s with the machine otherwise idle, and on commit
-`4134143` in 1,173 s with a sign-off run on the machine at the same time.
+commit `54baa2a` in 1,022 s with the machine otherwise idle, on commit
+`4134143` in 1,173 s with a sign-off run on the machine at the same time,
+and on commit `4db2d54` in 1,039 s beside release run 6.
 
 ## Documents
 
@@ -201,3 +215,4 @@ commit `54baa2a` in 1,022 s with the machine otherwise idle, and on commit
 - `runs/release-2.rst`: release 1.2, its runs and the netlist check
 - `runs/release-3.rst`: release 1.3, the measurement of release 1.2, the changes, the candidates and release run 3
 - `runs/release-4.rst`: release 1.3's clock gates, the gate candidates, the trial layouts and release run 4
+- `runs/release-5.rst`: release 1.3's lane decoding, SRAM port clocking and outline, release runs 5 and 6
