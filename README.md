@@ -19,9 +19,9 @@ setup and the clock pin slew limit again (run record Release 1.3: lane
 decoding, SRAM port clocking and outline). Release run 6, `make signoff` on
 a clean checkout of `4db2d54` with 8 threads, gave SIGNOFF PASS with 29
 checks passed, and every project check passed; `signoff run --release` on
-the same checkout then gave SIGNOFF PASS with 30 checks passed. Release 1.3 is therefore signed off on
-that run. Two of the project's own margins, which sign-off does not hold,
-are not kept (Open, below).
+the same checkout then gave SIGNOFF PASS with 30 checks passed. Release 1.3
+is therefore signed off on that run. Two of the project's own margins, which
+sign-off does not hold, are not kept (Open, below).
 
 The flow runs from RTL to a routed, filled GDS, with 8 scan chains, a core
 clock tree laid out from its sinks and balanced on each layout's own wires,
