@@ -83,15 +83,17 @@ Closed in release 1.3:
 - Each SRAM port clock gate passes one deselecting edge after the port's
   last access, so no port is held selected while its clock is stopped. An
   assertion in `elc_sram_512x32` checks it in every run. The gates' saving
-  on the SRAMs' typical view, 26.56 mW (release run 3, ungated) less 16.24 mW (release run 6), 10.32 mW, is an upper bound, because
-  that view charges a deselected edge as much as a selected one.
+  on the SRAMs' typical view, at most 10.32 mW (26.56 mW ungated in release
+  run 3, 16.24 mW in release run 6), is an upper bound, because that view
+  charges a deselected edge as much as a selected one.
 - The die has the outline ratio of 1.6 (2,843.2 x 1,777.0 um), and the
   floorplan check measures the die.
 - `flow/sram_inputs.tcl` keeps a driver beside an SRAM pin only if it is at
   least as strong as the input buffer.
-- A full descriptor queue is found by comparing the queue pointers, which
-  took about 5 ns of logic off the path from a lane's queue tail pointer to
-  its queue entries, the setup miss of release run 4.
+- A full descriptor queue is found by comparing the queue pointers. The
+  count's subtract, add and compare held about 5 ns of the 10.6 ns path from
+  a lane's queue tail pointer to its queue entries, the setup miss of
+  release run 4.
 - The core tree's leaf nets are held to 350 um, which leaves room for the
   sinks that move after the tree (release run 4's 151.65 ps leaf).
 - The channel clearing also moves a cell that lies within a macro's halo
@@ -148,9 +150,8 @@ Known weaknesses:
   those pins to the constraints' 1.5 ns.
 - The SRAM input buffers are held from repair (`dont_touch`), so the ECO can
   neither resize them nor buffer their nets.
-- The margins are thin in places: setup +0.199 ns against the +0.10 ns margin, the placed cell
-  area 556 um2 under its bound, the die area 894 um2 under the goal, and the
-  power 5.2 mW under the goal.
+- Some bounds are near: the placed cell area is 556 um2 under its bound,
+  the die area 894 um2 under the goal and the power 5.2 mW under the goal.
 
 ## RTL freeze and outline
 
