@@ -16,8 +16,13 @@ module elc_hit_assembly (
   logic [31:0] hit_q;
   logic        hit_valid_q;
   logic        data_taken;
+  logic        comma;
+  logic        link_error;
 
-  // Frame hits from a K and drop data after a bad character until the next K
+  // Only K28.5 frames hits. Any other K is a link error, as a bad character
+  // is: data is dropped from either until the next K28.5.
+  assign comma = decoded_k && (decoded_byte == 8'hBC);
+  assign link_error = character_error || (decoded_k && !comma);
   assign data_taken = valid && framed_q && !decoded_k && !character_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -27,10 +32,10 @@ module elc_hit_assembly (
       hit_valid_q <= 1'b0;
     end else begin
       hit_valid_q <= 1'b0;
-      if (valid && character_error) begin
+      if (valid && link_error) begin
         count_q <= '0;
         framed_q <= 1'b0;
-      end else if (valid && decoded_k) begin
+      end else if (valid && comma) begin
         count_q <= '0;
         framed_q <= 1'b1;
       end else if (data_taken) begin
