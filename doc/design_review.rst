@@ -282,8 +282,8 @@ serious. Its minor findings are L1 to L5.
      - A code error in the first byte of one hit amid back-to-back hits
        restarts the byte count at its second byte, and every hit up to the
        next K is framed across two hits (0x120e00b6 was sent).
-     - The assembly keeps a framed flag, cleared by an error and set by a
-       K, and takes data only while it is set.
+     - The assembly keeps a framed flag, cleared by a link error and set
+       by K28.5 (F1), and takes data only while it is set.
      - ``errors``: a code error and a disparity error in place of the
        first, second and fourth byte of a hit amid back-to-back hits
      - pass: ``errors`` fails on the RTL of ``86ddd53`` and passes on the
@@ -311,11 +311,11 @@ serious. Its minor findings are L1 to L5.
        K28.5 (D.23.1 into K23.7). The K frames the next bytes, and where
        they are neutral in disparity a hit that was never sent can follow
        before an error shows.
-     - none in this release. The link sends only K28.5, so treating every
-       other K as an error would close most such cases, and it is listed
-       as a weakness.
-     - none
-     - open
+     - Only K28.5 frames hits; any other K is a link error to the
+       assembly (F1).
+     - ``errors``: each K other than K28.5 amid back-to-back hits, seven
+       of them from a single bit error (F1)
+     - closed by F1
    * - L2
      - minor
      - The text had the locking comma written "at the locked offset" in the
@@ -335,9 +335,13 @@ serious. Its minor findings are L1 to L5.
      - The characters between a bit slip and the loss of alignment are
        written at the old offset and can make up a hit that the link did
        not send, whose crossing then drops the lane's next hits as older.
-     - The specification states it (Lane receiver).
-     - none
-     - open
+     - From the first garbled character that is a link error, no hit is
+       assembled until the next K28.5 (F1). Garbled characters before
+       that error that decode as data can still make up a hit, which no
+       receiver can refuse. The specification states it (Lane receiver).
+     - ``errors``: a slip of 300 characters amid back-to-back hits whose
+       first garbled character is a code error (F1)
+     - closed by F1 after the first error; open before it
    * - L5
      - minor
      - The gate sink counts, the outline, the 1.25 ratio and the port clock
@@ -345,3 +349,44 @@ serious. Its minor findings are L1 to L5.
      - The specification was corrected.
      - none
      - closed by the text
+
+Hit framing on K characters (release 1.4)
+-----------------------------------------
+
+One fault was found in the design after release run 6, with failing input
+on the RTL of ``df6090f``. The specification was mended (Lane receiver,
+8b/10b decoder and hit assembly). The decoder's K flag reaches no other
+unit, and the receiver locks on K28.5 alone, so the assembly is the only
+place where another K was taken as framing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 17 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+     - outcome
+   * - F1
+     - serious
+     - After a link error, a K character other than K28.5 set the framed
+       flag, and the next four data characters were taken as a hit that
+       the link never sent. After a bit slip amid back-to-back hits, a
+       garbled character decoded as such a K about once in 200; one bit
+       error can turn a data byte into such a K (D.23.1 into K23.7) where
+       the four characters after it show no disparity error. Such hits
+       were written and sent, or counted as drops with truncation flags,
+       and their crossing could drop the lane's next hits as older.
+     - The link sends K28.5 as its only K, so only K28.5 frames hits. Any
+       other K is a link error to the assembly: it clears the framed flag
+       and discards the partial hit, as a code error does, and is counted
+       nowhere.
+     - ``errors``: each K other than K28.5 amid back-to-back hits with
+       the four characters after it alike at both running disparities,
+       seven from a single bit error and four sent whole; on every lane, a
+       bit slip of 300 characters amid back-to-back hits whose first
+       garbled character is a code error, with no hit made up
+     - pass: ``errors`` fails on the RTL of ``df6090f`` and passes on the
+       mended RTL (release run 7)

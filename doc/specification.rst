@@ -130,10 +130,12 @@ synchronizer, and every fall of the synchronized level counts one alignment
 loss.
 
 The characters between a bit slip and the comma that shows the loss of
-alignment are still written at the old offset. Most of them are code
-errors, but any that decode as valid data can make up a hit that the link
-did not send, and its crossing can then have the lane's next hits dropped
-as older than its packet (Packet writer, rule 4).
+alignment are still written at the old offset. From the first of them that
+is a link error to the hit assembly, no hit is assembled until the next
+K28.5 (8b/10b decoder and hit assembly). Garbled characters before that
+error that decode as valid data can make up a hit that the link did not
+send, and its crossing can then have the lane's next hits dropped as older
+than its packet (Packet writer, rule 4).
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -174,15 +176,18 @@ neutral, so the running disparity after a locking comma is that of the link.
 Each error is counted once per character, in the lane's counters.
 
 The assembly keeps a byte count from 0 to 3 and a framed flag, which the
-lane reset clears. A K character without an error sets the flag, sets the
-count to 0 and discards the partial hit. A code error or a disparity error
-clears the flag, sets the count to 0 and discards the partial hit. While
-the flag is set, a valid data character is shifted in, and the fourth one
-completes a hit. While it is clear, data characters are discarded. After a
-link error no hit is therefore assembled until the next K character, and
-the hits from the error to that K are lost. Every lock writes its comma, so
-the framing also restarts at each lock. The decoder and the assembly form
-one pipeline stage.
+lane reset clears. The link sends K28.5 as its only K character, so only
+K28.5 frames hits. A K28.5 without an error sets the flag, sets the count
+to 0 and discards the partial hit. A link error clears the flag, sets the
+count to 0 and discards the partial hit. To the assembly a link error is a
+code error, a disparity error or a K character other than K28.5. Such a K
+without a code or disparity error is counted nowhere. While the flag is
+set, a valid data character is shifted in, and the fourth one completes a
+hit. While it is clear, data characters are discarded. After a link error
+no hit is therefore assembled until the next K28.5, and the hits from the
+error to that K28.5 are lost. Every lock writes its comma, so the framing
+also restarts at each lock. The decoder and the assembly form one pipeline
+stage.
 
 The next stage adds the lane offset (0 to 8) to the crossing number and
 compares the amplitude with the lane threshold. A hit whose amplitude is

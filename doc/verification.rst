@@ -235,7 +235,9 @@ them together take less than 40 seconds in Verilator.
    * - ``errors``
      - code and disparity errors, every wrong D.x.7 form, K characters in a
        hit and alignment loss on every lane, then on every lane an error
-       amid back-to-back hits and a bit slip while pairs of hits stream
+       amid back-to-back hits, a bit slip while pairs of hits stream, a K
+       other than K28.5 amid back-to-back hits and a bit slip of 300
+       characters amid back-to-back hits
    * - ``counter_align``
      - front ends at crossing 2000, ``LANE_SKEW`` and ``XING_ADJ``
    * - ``maps``
@@ -277,9 +279,31 @@ pairs and changes its bit offset in the fourth pair, at character
 ``l mod 9`` of that pair (character 8 is the K28.5). Every hit after the
 comma that relocks the lane must be written.
 
-The generator refuses either case unless the model gives these outcomes
-and no lane delivers a hit that it was not sent. The characters between a
-bit slip and the loss of alignment are garbled and can make up a hit, whose
+Each lane then sends six hits H0 to H5, back to back but for one K28.5
+before H4, with a K character other than K28.5 in place of byte
+``l mod 3`` of H1 and the four characters after it alike at both running
+disparities. Lanes 0 to 10 take the eleven such K characters in order, and
+lane 11 takes K28.0 again. K28.1, K28.2, K28.6, K23.7, K27.7, K29.7 and
+K30.7 come from a single bit error: the link sends a data byte whose code
+group at that running disparity is one bit from the K's, the line flips
+that bit, and the character after the four is a disparity error at the
+decoder. K28.0, K28.3, K28.4 and K28.7 are one bit from no data code group
+of the same column, so they are sent whole. H1 to H3 and the word of the
+four characters must not be written, and H0, H4 and H5 must be.
+
+Last, each lane sends four hits, changes its bit offset, and sends 75 more
+hits back to back, 300 characters with no K28.5, before commas and four
+hits more. The generator draws hits and offset until the first garbled
+character is a code error at the decoder and at least one garbled
+character decodes as a K other than K28.5 with four data characters after
+it, which an assembly framed by any K would take as a hit (one to three
+per lane).
+No hit sent during the slip may be written, and the hits before it and
+after the relock must be.
+
+The generator refuses the case unless the model gives these outcomes and
+no lane delivers a hit that it was not sent. In the slips among hit pairs,
+the garbled characters before the first error can make up a hit, whose
 crossing can then drop the hits after the relock as older than its packet.
 Where that happens, the generator moves the slip to another bit offset.
 

@@ -846,7 +846,8 @@ class Model:
         if core.read_valid:
             byte, control, error, core.disparity = decode(core.read_code, core.disparity, core.read_start)
             if error or control:
-                core.framed = not error
+                # only K28.5 frames hits; any other K is a link error
+                core.framed = not error and byte == K28_5
                 core.count = 0
                 core.partial = 0
                 if error == "code":

@@ -905,6 +905,141 @@ def slip_pairs(case, lane, edge, slip, offset):
     return edges, case.commands[-1]
 
 
+# K characters other than K28.5, and the data bytes whose code group is the
+# same at both running disparities
+OTHER_K = sorted({byte for control, byte, disparity in model.ENCODE if control and byte != model.K28_5})
+ALIKE_BYTES = [byte for byte in range(256) if model.encode(byte, 0, 0)[0] == model.encode(byte, 0, 1)[0]]
+
+
+def one_bit_data(k_byte, disparity):
+    """Data bytes whose code group at disparity is one bit from the K's."""
+    code = model.encode(k_byte, 1, disparity)[0]
+    return [byte for byte in range(256) if model.ones(code ^ model.encode(byte, 0, disparity)[0]) == 1]
+
+
+def word_of(values):
+    word = 0
+    for value in values:
+        word = (word << 8) | value
+    return word
+
+
+def k_burst(case, lane, edge, k_byte, position):
+    """Hits H0 to H5, back to back but for a comma before H4, with K k_byte in
+    byte position of H1 and the four characters after it alike at both running
+    disparities. Where a bit error turns a data byte of H1 into the K, the
+    link sends that byte and the line flips one bit; the byte after the four
+    is then a disparity error. Where no bit error makes the K, it is sent
+    whole. Returns the hits that must arrive, those that must not, the word
+    that the four characters would make and the edge after H5."""
+    kept = [case.hit(lane, edge, case.writer_cycle(lane, edge) // 2 - 15)]
+    first = edge + 4
+    mark = len(case.commands)
+    for _ in range(200):
+        del case.commands[mark:]
+        values = [case.random.randrange(256) for _ in range(12)]
+        disparity = case.disparity(lane, first)
+        for value in values[:position]:
+            disparity = model.encode(value, 0, disparity)[1]
+        k_code, after_k = model.encode(k_byte, 1, disparity)
+        sent = one_bit_data(k_byte, disparity)
+        for index in range(position + 1, position + 5):
+            values[index] = case.random.choice(ALIKE_BYTES)
+        characters = [(0, value) for value in values]
+        following = position + 5
+        if sent:
+            # the link's disparity after the sent byte; the byte after the four
+            # is sent from it and must be a disparity error at the decoder's
+            values[position] = case.random.choice(sent)
+            characters[position] = ("raw", k_code, True)
+            link = model.encode(values[position], 0, disparity)[1]
+            code = model.encode(values[following], 0, link)[0]
+            if model.ones(code) == 5 or model.decode(code, after_k)[2] != "disparity":
+                continue
+            characters[following] = ("raw", code, True)
+        else:
+            values[position] = k_byte
+            characters[position] = (1, k_byte)
+        words = [word_of(values[index:index + 4]) for index in (0, 4, 8)]
+        made_up = word_of(values[position + 1:position + 5])
+        pairs = {(word >> 12 & 0xFF, word & 0xFFF) for word in words + [made_up]}
+        if len(pairs) < 4 or pairs & case.words:
+            continue
+        case.characters(lane, first, characters)
+        codes = model.lane_stream(lane, case.commands, first + 13)[0][edge:first + 13]
+        if false_comma(codes):
+            continue
+        case.words |= pairs
+        break
+    else:
+        raise SystemExit("errors: no K%d.%d burst fits lane %d" % (k_byte & 31, k_byte >> 5, lane))
+    for start in (first + 13, first + 17):
+        kept.append(case.hit(lane, start, case.writer_cycle(lane, start) // 2 - 15))
+    return kept, words, made_up, first + 21
+
+
+def received_after_slip(case, lane, slip, until, offset):
+    """Characters that the receiver, locked at offset, takes from the slip to
+    until, with the decoder's running disparity before the first of them
+    that differs from the sent character."""
+    raw = model.lane_characters(case.config, lane, case.commands, until + 2)
+    characters, disparities = model.lane_stream(lane, case.commands, until + 2)
+    received = [((raw[edge - 1] << 10 | raw[edge]) >> offset) & 0x3FF for edge in range(slip - 8, until)]
+    for edge, code in zip(range(slip - 8, slip), received):
+        if code != characters[edge]:
+            raise SystemExit("errors: lane %d is not locked at offset %d before its slip" % (lane, offset))
+    for index, code in enumerate(received):
+        if code != characters[slip - 8 + index]:
+            return received[index:], disparities[slip - 8 + index]
+    raise SystemExit("errors: the slip of lane %d garbles nothing" % lane)
+
+
+def framing_ks(received, disparity):
+    """Decoded (code error first, K28.5 count, Ks other than K28.5 with four
+    data characters without error after them)."""
+    decoded = []
+    for code in received:
+        byte, control, error, disparity = model.decode(code, disparity)
+        decoded.append((byte, control, error))
+    commas = sum(1 for byte, control, error in decoded if control and byte == model.K28_5)
+    ks = 0
+    for index, (byte, control, error) in enumerate(decoded[:-4]):
+        if control and byte != model.K28_5 and not error:
+            if all(not c and not e for b, c, e in decoded[index + 1:index + 5]):
+                ks += 1
+    return decoded[0][2] == "code", commas, ks
+
+
+SLIP_HITS = 75
+
+
+def long_slip(case, lane, edge, offset):
+    """Four hits, a bit slip and SLIP_HITS hits back to back, then commas and
+    four hits after the relock. The first character that the slip garbles is
+    a code error, and at least one K other than K28.5 with four data
+    characters after it is among those garbled."""
+    mark = len(case.commands)
+    for _ in range(100):
+        del case.commands[mark:]
+        before = [case.hit(lane, edge + 4 * index, case.writer_cycle(lane, edge + 4 * index) // 2 - 15)
+                  for index in range(4)]
+        slip = edge + 16
+        case.bit_offset(lane, slip, (offset + 1 + case.random.randrange(9)) % 10)
+        lost = [case.hit(lane, slip + 4 * index, case.writer_cycle(lane, slip + 4 * index) // 2 - 15)
+                for index in range(SLIP_HITS)]
+        commas = slip + 4 * SLIP_HITS
+        received, disparity = received_after_slip(case, lane, slip, commas, offset)
+        code_first, comma_count, ks = framing_ks(received, disparity)
+        if code_first and comma_count == 0 and ks > 0:
+            break
+        case.words -= {(word >> 12 & 0xFF, word & 0xFFF) for word in before + lost}
+    else:
+        raise SystemExit("errors: no long slip of lane %d starts with a code error and garbles a K" % lane)
+    after = [case.hit(lane, commas + 12 + 4 * index, case.writer_cycle(lane, commas + 12 + 4 * index) // 2 - 15)
+             for index in range(4)]
+    return before, lost, after, slip, ks, commas + 28
+
+
 # 9. code errors and alignment
 def case_errors():
     case = Case("errors", 909)
@@ -1021,6 +1156,30 @@ def case_errors():
         trial = case.trial(last + 20)
     else:
         raise SystemExit("errors: no bit slip offset keeps the hits after the relock")
+
+    # A K other than K28.5 amid back-to-back hits, then a long bit slip amid
+    # back-to-back hits that starts with a code error
+    k_bursts = {}
+    slips = {}
+    for lane in range(LANES):
+        edge = pairs[lane][-1] + 14
+        k_bursts[lane] = k_burst(case, lane, edge, OTHER_K[lane % len(OTHER_K)], lane % 3)
+        slips[lane] = long_slip(case, lane, k_bursts[lane][3] + 10, bursts[lane][3].payload)
+        last = max(last, case.writer_cycle(lane, slips[lane][5]))
+    trial = case.trial(last + 20)
+    for lane in range(LANES):
+        kept, lost, made_up = k_bursts[lane][:3]
+        before, slipped, after, slip = slips[lane][:4]
+        words = delivered(case, trial, lane)
+        sent = {c.payload for c in case.commands if c.kind == model.KIND_HIT and c.lane == lane}
+        if not set(kept) <= words or (set(lost) | {made_up}) & words:
+            raise SystemExit("errors: lane %d keeps the wrong hits around its K" % lane)
+        if len(locks_after(case, trial, lane, case.lane_time(lane, slip))) != 1:
+            raise SystemExit("errors: lane %d does not relock once after its long slip" % lane)
+        if not set(before + after) <= words or set(slipped) & words:
+            raise SystemExit("errors: lane %d keeps the wrong hits around its long slip" % lane)
+        if words - sent - character_words[lane]:
+            raise SystemExit("errors: lane %d makes up a hit" % lane)
 
     at = case.cycle_time(last + 20)
     for lane in range(LANES):
