@@ -389,4 +389,5 @@ place where another K was taken as framing.
        bit slip of 300 characters amid back-to-back hits whose first
        garbled character is a code error, with no hit made up
      - pass: ``errors`` fails on the RTL of ``df6090f`` and passes on the
-       mended RTL (release run 7)
+       mended RTL, in RTL and in the gate-level runs of both netlists
+       (release run 7)

@@ -9,18 +9,18 @@ clock, reset and scan pins on the south edge. This guide gives what you need
 to place, power, route and time it at the top. The function behind the pins
 is in the Bhiwandi-ELC specification and the Bhiwandi-ELC interface.
 
-Release 1.3 of the block is signed off at the specification's targets
-(run record Release 1.3: lane decoding, SRAM port clocking and outline,
-release run 6). Time the top against the budgets below; the figures of this
-release give what each budget leaves.
+Release 1.4 of the block is signed off at the specification's targets
+(run record Release 1.4: hit framing, release run 7). Time the top against
+the budgets below; the figures of this release give what each budget
+leaves.
 
-Against release 1.2, release 1.3 changes what you see at the top in two
-ways. The outline is now 2,843.2 um by 1,777.0 um, the ratio of 1.6 that the
-specification asks for, so every pin has moved along its edge, while the
-edges, layers, order and pitches stay those of release 1.2. Each SRAM port
+Against release 1.3, release 1.4 changes only how a lane frames its hits
+after a link error (Bhiwandi-ELC specification, 8b/10b decoder and hit
+assembly). Outline, pins, constraints and supplies are those of release
+1.3: the die is 2,843.2 um by 1,777.0 um, the ratio of 1.6. Each SRAM port
 clock is gated inside the block, which needs nothing at the top, because
-``scan_en`` opens the gates in shift as it opens the lane gates. The
-constraints and supplies are those of release 1.2.
+``scan_en`` opens the gates in shift as it opens the lane gates. The views
+are written from the layout of release run 7.
 
 Views
 -----
@@ -219,10 +219,10 @@ corner's reference register for an output, and plus that arrival for an
 input. The arrivals are in the table of figures, and each SDC names its own
 in its header. This is why there is one SDC for each corner.
 
-The uplink outputs meet the serializer's 0.5 ns hold with 0.052 ns to
-spare at the fast corner (release run 6), so a serializer clock later than
-the reference arrival at ff by more than that breaks it. That is less than
-the 0.20 ns margin that the block means to keep.
+The uplink outputs meet the serializer's 0.5 ns hold with 0.266 ns to
+spare at the fast corner (release run 7), so a serializer clock later than
+the reference arrival at ff by more than that breaks it. The block keeps a
+margin of 0.20 ns there.
 
 Reset
 -----
@@ -286,10 +286,9 @@ Figures of this release
 -----------------------
 
 Every figure of this guide that comes from a run is in this table. The
-sign-off figures come from release run 6, ``make signoff`` on a clean
-checkout of commit ``4db2d54`` (run record Release 1.3: lane decoding, SRAM
-port clocking and outline), and the view figures from ``make views`` on the
-layout of that run.
+sign-off figures come from release run 7, ``make signoff`` on the layout
+of commit ``8772436`` (run record Release 1.4: hit framing), and the view
+figures from ``make views`` on the layout of that run.
 
 .. list-table::
    :header-rows: 1
@@ -298,50 +297,50 @@ layout of that run.
      - value
      - run
    * - static IR drop of the block, each rail
-     - 6.8 mV (0.38%), at 133.2 mW on the sustained workload
-     - release run 6
+     - 6.85 mV (0.38%), at 133.7 mW on the sustained workload
+     - release run 7
    * - left for the top's grid, of the 3% limit
      - 2.62% (47.2 mV)
-     - release run 6
+     - release run 7
    * - ``clk_core`` insertion delay and skew
-     - 3.181 ns and 0.304 ns at ss, 1.215 ns and 0.125 ns at ff
-     - clock report, release run 6
+     - 3.176 ns and 0.313 ns at ss, 1.210 ns and 0.129 ns at ff
+     - clock report, release run 7
    * - ``rxclk`` insertion delay, lanes 0 to 11
-     - at most 2.602 ns at ss and 0.922 ns at ff, skew at most 0.164 ns
-     - clock report, release run 6
+     - at most 2.654 ns at ss and 0.940 ns at ff, skew at most 0.196 ns
+     - clock report, release run 7
    * - ``clk_core`` arrival at the uplink reference register, late and early
-     - 3.068 and 2.774 ns at ss, 1.722 and 1.558 ns at tt, 1.170 and
-       1.058 ns at ff
+     - 3.020 and 2.731 ns at ss, 1.698 and 1.536 ns at tt, 1.153 and
+       1.043 ns at ff
      - views
    * - ``scan_clk`` arrival at the scan reference register, late and early
-     - 3.500 and 3.165 ns at ss, 1.954 and 1.767 ns at tt, 1.318 and
-       1.192 ns at ff
+     - 3.458 and 3.126 ns at ss, 1.930 and 1.746 ns at tt, 1.302 and
+       1.177 ns at ff
      - views
    * - worst setup slack, functional mode at ss
-     - +0.199 ns (paths through an SRAM are estimates)
-     - release run 6
+     - +0.025 ns (paths through an SRAM are estimates)
+     - release run 7
    * - worst hold slack between registers, both modes
-     - +0.082 ns at ff and +0.053 ns reset removal (functional); +0.049 ns
+     - +0.070 ns at ff and +0.053 ns reset removal (functional); +0.070 ns
        at ff (shift)
-     - release run 6
+     - release run 7
    * - uplink output hold against the serializer's 0.5 ns
-     - +0.052 ns at ff (worst ``up_data[1]``), +0.386 ns at tt, +1.234 ns
+     - +0.266 ns at ff (worst ``up_data[36]``), +0.671 ns at tt, +1.782 ns
        at ss
-     - release run 6
+     - release run 7
    * - Gray buses, both corners
-     - spread at most 0.425 ns, write pointers at most 2.345 ns, read
-       pointers at most 2.533 ns
-     - Gray-bus report, release run 6
+     - spread at most 1.335 ns, write pointers at most 2.331 ns, read
+       pointers at most 3.473 ns
+     - Gray-bus report, release run 7
    * - scan chains
      - 8 chains of 1,258 to 1,262 flip-flops, 15 lockup latches, every
        chain beginning and ending on the core tree
-     - scan shift simulation, release run 6
+     - scan shift simulation, release run 7
    * - timing model against flat timing, ``rxdata``
-     - up to 0.27 ns better at ss, 0.14 ns at tt and 0.10 ns at ff, for
+     - up to 0.25 ns better at ss, 0.13 ns at tt and 0.08 ns at ff, for
        setup and hold
      - views
    * - timing model against flat timing, outputs
-     - within 0.001 ns
+     - within 0.003 ns
      - views
 
 Limits of the views
@@ -364,4 +363,4 @@ maximum delays. Take their budgets from the SDC.
 
 The views were loaded in KLayout, OpenROAD and OpenSTA. A route of the top
 to the LEF's pins and LVS of ``elc_top.pg.v`` against ``elc_top.gds`` were
-not run with the views. LVS and DRC pass on the layout of release run 6.
+not run with the views. LVS and DRC pass on the layout of release run 7.

@@ -403,6 +403,15 @@ command.
      - 0
      - 0
      - 616,501, 47.9%
+   * - release run 7 (release 1.4)
+     - ``8772436``
+     - GDS, full sign-off: SIGNOFF PASS; project check cell-area failed (617,432 um2 over 617,057.11), the others passed; power 133.66 mW
+     - +0.025
+     - 0
+     - +0.053 (reset removal, ff); uplink output hold +0.266 (ff)
+     - 0
+     - 0
+     - 617,432, 47.9%
 
 Records:
 
@@ -421,3 +430,4 @@ Records:
 - Release 1.3: area and power recovery, the candidates and release run 3 (``release-3.rst``)
 - Release 1.3: clock gating, the gate candidates, the trials and release run 4 (``release-4.rst``)
 - Release 1.3: lane decoding, SRAM port clocking and outline, release runs 5 and 6 (``release-5.rst``)
+- Release 1.4: hit framing and release run 7 (``release-6.rst``)
